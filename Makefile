@@ -1,0 +1,233 @@
+# ============================================================================
+# Makefile : Cumnock-QDEC build stages
+# ============================================================================
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Kit and machine
+# ----------------------------------------------------------------------------
+
+SIGNOFF_HOME  ?= /opt/signoff
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       := $(PLATFORM_DIR)/lef
+
+SYNTH_THREADS ?= 8
+LAYOUT_CORES  ?= 4
+
+# Liberty of each corner, in the flavours that synthesis may mix
+FLAVOURS     := LVT RVT
+libs_of       = $(foreach vt,$(FLAVOURS), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS    := $(strip $(call libs_of,SS))
+TYPICAL_LIBS := $(strip $(call libs_of,TT))
+FAST_LIBS    := $(strip $(call libs_of,FF))
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+
+# DFFHQx4 has no scan twin, DFFLQN no rising edge, and no latch is wanted.
+# The thin x1p and xp cells crowd the pins, as the platform's own list says.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the checksum of its inputs and settings. It is
+# rewritten only when that changes, so stages rerun on new content, never on
+# a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+TILE_RTL := rtl/qdec_pkg.sv \
+            rtl/qdec_clock_gate.sv \
+            rtl/qdec_node.sv \
+            rtl/qdec_mesh.sv \
+            rtl/qdec_touch_tree.sv \
+            rtl/qdec_sequencer.sv \
+            rtl/qdec_tile.sv
+
+TILE_BUILD   := build/tile
+TILE_STAMPS  := $(TILE_BUILD)/stamps
+TILE_NETLIST := $(TILE_BUILD)/synth/qdec_tile.v
+TILE_RESULTS := $(TILE_BUILD)/results/asap7/qdec_tile/base
+TILE_PLACED  := $(TILE_BUILD)/qdec_tile_placed.def
+TILE_VIEWS   := $(TILE_BUILD)/views
+TILE_SDC     := constraints/qdec_tile_func.sdc
+TILE_CONFIG  := flow/qdec_tile/config.mk
+TILE_FLOW    := $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(CURDIR)/$(TILE_BUILD)
+
+TILE_FLOORPLAN_SCRIPTS := flow/scripts/tile_outline.tcl flow/scripts/tile_pins.tcl \
+                          flow/scripts/scan_replace.tcl flow/scripts/tile_pdn.tcl
+TILE_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
+                          flow/scripts/save_picture.tcl
+
+.PHONY: synth-tile floorplan-tile place-tile views-tile
+
+synth-tile: $(TILE_NETLIST)
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+place-tile: $(TILE_PLACED)
+views-tile: $(TILE_VIEWS)/qdec_tile.lef
+
+$(TILE_STAMPS)/synth.sum: FORCE
+	$(call stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SLOW_LIBS))
+
+$(TILE_NETLIST): $(TILE_STAMPS)/synth.sum
+	$(call synthesize,qdec_tile,$(TILE_RTL),$(TILE_SDC),$@,$(TILE_BUILD)/synth)
+
+$(TILE_STAMPS)/floorplan.sum: $(TILE_NETLIST) FORCE
+	$(call stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_CONFIG) $(TILE_FLOORPLAN_SCRIPTS),$(LAYOUT_DONT_USE))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sum
+	@mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW) do-1_synth do-floorplan
+
+$(TILE_STAMPS)/place.sum: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc \
+	  $(TILE_SDC) $(TILE_CONFIG) $(TILE_PLACE_SCRIPTS),$(LAYOUT_DONT_USE))
+
+# The placed layout, its timing, a picture and the DEF for early sign-off
+$(TILE_PLACED) $(TILE_RESULTS)/3_place.odb &: $(TILE_STAMPS)/place.sum
+	$(TILE_FLOW) do-place
+	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_DEF=$(TILE_PLACED) \
+	LAYOUT_SDC=$(TILE_SDC) LAYOUT_LIBS='$(SLOW_LIBS)' LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	LAYOUT_REPORT=$(TILE_BUILD)/place_timing.txt LAYOUT_LAYERS=M2-M6 \
+	LAYOUT_CONGESTION=$(TILE_BUILD)/place_congestion.txt \
+	$(LAYOUT_SCRIPT) flow/scripts/place_report.tcl > $(TILE_BUILD)/place_report.log 2>&1
+	$(call picture,$(TILE_PLACED),$(TILE_BUILD)/qdec_tile_placed.png)
+
+# Abstract and timing views of the placed tile, a session a corner
+VIEW_CORNERS := ss tt ff
+view_libs     = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+$(TILE_STAMPS)/views.sum: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/scripts/tile_views.tcl flow/scripts/tile_lef.tcl, \
+	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
+	@mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEWS)/qdec_tile_views.sdc
+	$(foreach corner,$(VIEW_CORNERS), \
+	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_SDC=$(TILE_VIEWS)/qdec_tile_views.sdc VIEW_CORNER=$(corner) \
+	VIEW_LIBS='$(call view_libs,$(corner))' VIEW_DIR=$(TILE_VIEWS) \
+	$(LAYOUT_SCRIPT) flow/scripts/tile_views.tcl > $(TILE_VIEWS)/$(corner).log 2>&1 &&) true
+	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb VIEW_LEF=$@ \
+	$(LAYOUT_SCRIPT) flow/scripts/tile_lef.tcl > $(TILE_VIEWS)/lef.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_RTL := rtl/qdec_pkg.sv \
+           rtl/qdec_clock_gate.sv \
+           rtl/qdec_clock_mux.sv \
+           rtl/qdec_sync.sv \
+           rtl/qdec_reset_sync.sv \
+           rtl/qdec_intake.sv \
+           rtl/qdec_staging.sv \
+           rtl/qdec_output.sv \
+           rtl/qdec_ahb_regs.sv \
+           rtl/qdec_reg_cdc.sv \
+           rtl/qdec_test_ctrl.sv \
+           rtl/qdec_tile.sv \
+           rtl/qdec_top.sv
+
+TOP_BUILD   := build/top
+TOP_STAMPS  := $(TOP_BUILD)/stamps
+TOP_NETLIST := $(TOP_BUILD)/synth/qdec_top.v
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/qdec_top/base
+TOP_PLACED  := $(TOP_BUILD)/qdec_top_placed.def
+TOP_SDC     := constraints/qdec_top_func.sdc
+TOP_CONFIG  := flow/qdec_top/config.mk
+TOP_FLOW    := $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+               TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
+
+TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl \
+                         flow/scripts/top_tiles.tcl flow/scripts/scan_replace.tcl \
+                         flow/scripts/top_pdn.tcl
+TOP_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
+                         flow/scripts/save_picture.tcl
+TILE_VIEW_FILES       := $(TILE_VIEWS)/qdec_tile.lef $(TILE_VIEWS)/qdec_tile_ss.lib
+
+.PHONY: synth-top floorplan-top place-top
+
+synth-top: $(TOP_NETLIST)
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_PLACED)
+
+# The tile is a black box here, timed by its own slow view
+$(TOP_STAMPS)/synth.sum: $(TILE_VIEWS)/qdec_tile.lef FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/qdec_tile_ss.lib, \
+	  $(SYNTH_DONT_USE) $(SLOW_LIBS))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
+	$(call synthesize,qdec_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(TILE_VIEWS)/qdec_tile_ss.lib,qdec_tile)
+
+$(TOP_STAMPS)/floorplan.sum: $(TOP_NETLIST) FORCE
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_FLOORPLAN_SCRIPTS) $(TILE_VIEW_FILES),$(LAYOUT_DONT_USE))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+$(TOP_STAMPS)/place.sum: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  $(TOP_SDC) $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS),$(LAYOUT_DONT_USE))
+
+$(TOP_PLACED) $(TOP_RESULTS)/3_place.odb &: $(TOP_STAMPS)/place.sum
+	$(TOP_FLOW) do-place
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_PLACED) \
+	LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS='$(SLOW_LIBS) $(TILE_VIEWS)/qdec_tile_ss.lib' \
+	LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	LAYOUT_REPORT=$(TOP_BUILD)/place_timing.txt LAYOUT_LAYERS=M2-M7 \
+	LAYOUT_CONGESTION=$(TOP_BUILD)/place_congestion.txt \
+	$(LAYOUT_SCRIPT) flow/scripts/place_report.tcl > $(TOP_BUILD)/place_report.log 2>&1
+	$(call picture,$(TOP_PLACED),$(TOP_BUILD)/qdec_top_placed.png,$(TILE_VIEWS)/qdec_tile.lef)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# $(call picture,DEF,PNG,EXTRA_LEFS)
+define picture
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(3)' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl \
+	> $(basename $(2)).log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean-tile clean-top
+
+clean-tile:
+	rm -rf $(addprefix $(TILE_BUILD)/,stamps synth results logs objects reports views) \
+	       $(TILE_BUILD)/qdec_tile_placed.* $(TILE_BUILD)/place_*
+
+clean-top:
+	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports) \
+	       $(TOP_BUILD)/qdec_top_placed.* $(TOP_BUILD)/place_*

@@ -1,0 +1,77 @@
+# ============================================================================
+# config.mk : Layout settings of the block top level
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT  := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME                   = qdec_top
+export DESIGN_NICKNAME               = qdec_top
+export PLATFORM                      = asap7
+
+export VERILOG_FILES                 = $(PROJECT)/rtl/qdec_top.sv
+export SDC_FILE                      = $(PROJECT)/constraints/qdec_top_func.sdc
+
+# Leave scan_mode and scan_en free in the flow, so that shift paths get hold
+# repair
+export FLOW_SCAN_FREE                = 1
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT                  = LVT RVT
+export CORNER                        = WC
+
+# The tile as a hard macro, from the views that the tile flow writes
+export ADDITIONAL_LEFS               = $(TILE_VIEWS)/qdec_tile.lef
+export ADDITIONAL_LIBS               = $(TILE_VIEWS)/qdec_tile_ss.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL             = $(FLOW_DIR)/scripts/top_outline.tcl
+export FOOTPRINT_TCL                 = $(FLOW_DIR)/scripts/top_pins.tcl
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL           = $(FLOW_DIR)/scripts/top_tiles.tcl
+
+export TOP_CHANNEL                   = 12.0
+export TOP_SPINE                     = 21.6
+
+# One row of halo keeps the spine rails off the tiles' edge rails
+export MACRO_ROWS_HALO_X             = 0
+export MACRO_ROWS_HALO_Y             = 0.27
+
+# Bump array, centred on the block, and M7 supply pairs, shared by the grid
+# and the pin slots. The M7 offset is the centre line of the first strap of a
+# pair.
+export TOP_BUMP_PITCH                = 50
+export TOP_BUMP_SIZE                 = 16
+export TOP_M7_STRAP_OFFSET           = 2.0
+export TOP_M7_STRAP_PITCH            = 10.8
+export TOP_M7_STRAP_WIDTH            = 0.544
+export TOP_M7_STRAP_SPACING          = 0.32
+
+export PDN_TCL                       = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+export SCAN_IN_PORTS                 = scan_in[32] scan_in[33]
+export SCAN_OUT_PORTS                = scan_out[32] scan_out[33]
+export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
+export SCAN_SYNC_FIRST               = *_sync.meta*
+export SCAN_LAST_CLOCK               = hclk
