@@ -5,7 +5,7 @@
 package qdec_pkg;
 
   // Window depth in syndrome rounds, set from trial synthesis (4 to 10)
-  localparam int WINDOW_ROUNDS = 8;
+  localparam int WINDOW_ROUNDS = 10;
 
   // Code size
   localparam int NODES   = 60;
@@ -37,11 +37,6 @@ package qdec_pkg;
   localparam logic [1:0] SIGN_PLUS  = 2'b01;
   localparam logic [1:0] SIGN_MINUS = 2'b10;
 
-  // Partner kinds of a touch record
-  localparam logic [1:0] PARTNER_NEWER = 2'd0;
-  localparam logic [1:0] PARTNER_OLDER = 2'd1;
-  localparam logic [1:0] PARTNER_EDGE  = 2'd2;
-
   // Touch tree and sequencer latencies
   localparam int TREE_STAGES      = 3;
   localparam int PHASE_COUNT_BITS = 12;
@@ -63,14 +58,8 @@ package qdec_pkg;
   // Code geometry
   // =========================================================================
 
-  localparam logic [7:0] NONE = 8'hFF;
-
-  typedef logic [1:0][SITES-1:0][SITES-1:0][7:0] site_table_t;
-  typedef logic [1:0][NODES-1:0][7:0]            node_table_t;
-  typedef logic [1:0][NODES-1:0][3:0][7:0]       direction_table_t;
-  typedef logic [1:0][QUBITS-1:0][7:0]           qubit_table_t;
-
   function automatic bit plaquette_exists(int mesh, int a, int b);
+    if (a < 0 || b < 0 || a >= SITES || b >= SITES) return 1'b0;
     if ((a + b) % 2 != mesh) return 1'b0;
     if (a >= 1 && a <= SIDE - 1 && b >= 1 && b <= SIDE - 1) return 1'b1;
     if (mesh == MESH_X) begin
@@ -83,86 +72,52 @@ package qdec_pkg;
     return 1'b0;
   endfunction
 
-  // Node number of each plaquette site, in increasing a, then b
-  function automatic site_table_t build_site_nodes();
-    site_table_t table_out;
-    int          count;
-    for (int mesh = 0; mesh < 2; mesh++) begin
-      count = 0;
-      for (int a = 0; a < SITES; a++) begin
-        for (int b = 0; b < SITES; b++) begin
-          table_out[mesh][a][b] = NONE;
-          if (plaquette_exists(mesh, a, b)) begin
-            table_out[mesh][a][b] = 8'(count);
-            count++;
-          end
-        end
-      end
-    end
-    return table_out;
+  // Nodes are numbered in increasing a, then b. Rows 1 to 10 of the X mesh
+  // hold six plaquettes each, and every row of the Z mesh holds five.
+  function automatic int node_number(int mesh, int a, int b);
+    if (!plaquette_exists(mesh, a, b)) return -1;
+    if (mesh == MESH_X) return 6 * (a - 1) + b / 2;
+    return 5 * a + b / 2 - a % 2;
   endfunction
 
-  localparam site_table_t SITE_NODE = build_site_nodes();
-
-  function automatic node_table_t build_node_sites(bit column);
-    node_table_t table_out;
-    for (int mesh = 0; mesh < 2; mesh++) begin
-      for (int a = 0; a < SITES; a++) begin
-        for (int b = 0; b < SITES; b++) begin
-          if (SITE_NODE[mesh][a][b] != NONE) begin
-            table_out[mesh][SITE_NODE[mesh][a][b]] = 8'(column ? b : a);
-          end
-        end
-      end
-    end
-    return table_out;
+  function automatic int node_row(int mesh, int node);
+    return (mesh == MESH_X) ? node / 6 + 1 : node / 5;
   endfunction
 
-  localparam node_table_t NODE_ROW    = build_node_sites(1'b0);
-  localparam node_table_t NODE_COLUMN = build_node_sites(1'b1);
-
-  // Linked node (a +- 1, b +- 1) and the data qubit crossed, by direction
-  function automatic direction_table_t build_directions(bit qubits);
-    direction_table_t table_out;
-    int               a;
-    int               b;
-    int               i;
-    int               j;
-    for (int mesh = 0; mesh < 2; mesh++) begin
-      for (int node = 0; node < NODES; node++) begin
-        for (int direction = 0; direction < 4; direction++) begin
-          a = int'(NODE_ROW[mesh][node]) + ((direction == DIR_PLUS_U || direction == DIR_PLUS_V) ? 1 : -1);
-          b = int'(NODE_COLUMN[mesh][node]) + ((direction == DIR_PLUS_U || direction == DIR_MINUS_V) ? 1 : -1);
-          i = int'(NODE_ROW[mesh][node]) - ((direction == DIR_MINUS_U || direction == DIR_MINUS_V) ? 1 : 0);
-          j = int'(NODE_COLUMN[mesh][node]) - ((direction == DIR_MINUS_U || direction == DIR_PLUS_V) ? 1 : 0);
-          table_out[mesh][node][direction] = NONE;
-          if (qubits && i >= 0 && j >= 0 && i < SIDE && j < SIDE) begin
-            table_out[mesh][node][direction] = 8'(SIDE * i + j);
-          end
-          if (!qubits && a >= 0 && b >= 0 && a < SITES && b < SITES) begin
-            table_out[mesh][node][direction] = SITE_NODE[mesh][a][b];
-          end
-        end
-      end
-    end
-    return table_out;
+  function automatic int node_column(int mesh, int node);
+    int a;
+    a = node_row(mesh, node);
+    if (mesh == MESH_X) return 2 * (node % 6) + a % 2;
+    return 2 * (node % 5) + 1 + a % 2;
   endfunction
-
-  localparam direction_table_t NEIGHBOUR  = build_directions(1'b0);
-  localparam direction_table_t EDGE_QUBIT = build_directions(1'b1);
 
   function automatic int opposite(int direction);
     return direction ^ 1;
   endfunction
 
+  // Linked node in a direction, or -1
   function automatic int neighbour(int mesh, int node, int direction);
-    return (NEIGHBOUR[mesh][node][direction] == NONE) ? -1 : int'(NEIGHBOUR[mesh][node][direction]);
+    int a;
+    int b;
+    a = node_row(mesh, node) + ((direction == DIR_PLUS_U || direction == DIR_PLUS_V) ? 1 : -1);
+    b = node_column(mesh, node) + ((direction == DIR_PLUS_U || direction == DIR_MINUS_V) ? 1 : -1);
+    return node_number(mesh, a, b);
+  endfunction
+
+  // Data qubit crossed in a direction, or -1
+  function automatic int edge_qubit(int mesh, int node, int direction);
+    int i;
+    int j;
+    i = node_row(mesh, node) - ((direction == DIR_MINUS_U || direction == DIR_MINUS_V) ? 1 : 0);
+    j = node_column(mesh, node) - ((direction == DIR_MINUS_U || direction == DIR_PLUS_V) ? 1 : 0);
+    if (i < 0 || j < 0 || i >= SIDE || j >= SIDE) return -1;
+    return SIDE * i + j;
   endfunction
 
   function automatic logic [3:0] link_mask(int mesh, int node);
     logic [3:0] mask;
     for (int direction = 0; direction < 4; direction++) begin
-      mask[direction] = NEIGHBOUR[mesh][node][direction] != NONE;
+      mask[direction] = neighbour(mesh, node, direction) >= 0;
     end
     return mask;
   endfunction
@@ -171,7 +126,7 @@ package qdec_pkg;
   function automatic logic [3:0] boundary_mask(int mesh, int node);
     logic [3:0] mask;
     for (int direction = 0; direction < 4; direction++) begin
-      mask[direction] = NEIGHBOUR[mesh][node][direction] == NONE && EDGE_QUBIT[mesh][node][direction] != NONE;
+      mask[direction] = neighbour(mesh, node, direction) < 0 && edge_qubit(mesh, node, direction) >= 0;
     end
     return mask;
   endfunction
@@ -180,8 +135,8 @@ package qdec_pkg;
   function automatic logic [3:0] owned_mask(int mesh, int node);
     logic [3:0] mask;
     mask             = boundary_mask(mesh, node);
-    mask[DIR_PLUS_U] = mask[DIR_PLUS_U] | (NEIGHBOUR[mesh][node][DIR_PLUS_U] != NONE);
-    mask[DIR_PLUS_V] = mask[DIR_PLUS_V] | (NEIGHBOUR[mesh][node][DIR_PLUS_V] != NONE);
+    mask[DIR_PLUS_U] = mask[DIR_PLUS_U] | (neighbour(mesh, node, DIR_PLUS_U) >= 0);
+    mask[DIR_PLUS_V] = mask[DIR_PLUS_V] | (neighbour(mesh, node, DIR_PLUS_V) >= 0);
     return mask;
   endfunction
 
@@ -192,36 +147,42 @@ package qdec_pkg;
     mask = boundary_mask(mesh, node);
     best = -1;
     for (int direction = 0; direction < 4; direction++) begin
-      if (mask[direction] && (best < 0 || EDGE_QUBIT[mesh][node][direction] < EDGE_QUBIT[mesh][node][best])) begin
+      if (mask[direction] && (best < 0 || edge_qubit(mesh, node, direction) < edge_qubit(mesh, node, best))) begin
         best = direction;
       end
     end
     return (best < 0) ? 0 : best;
   endfunction
 
-  // Owner of each correction bit, as node and direction
-  function automatic qubit_table_t build_owners(bit directions);
-    qubit_table_t table_out;
-    logic [3:0]   mask;
-    for (int mesh = 0; mesh < 2; mesh++) begin
-      for (int node = 0; node < NODES; node++) begin
-        mask = owned_mask(mesh, node);
-        for (int direction = 0; direction < 4; direction++) begin
-          if (mask[direction]) begin
-            table_out[mesh][EDGE_QUBIT[mesh][node][direction]] = 8'(directions ? direction : node);
-          end
-        end
-      end
+  // Qubit (i, j) lies between plaquettes (i, j) and (i+1, j+1) of one type
+  // and between (i, j+1) and (i+1, j) of the other. The bit belongs to the
+  // first plaquette of its pair where that exists, and to the second where
+  // the qubit is a boundary edge of the second.
+  function automatic int qubit_owner_node(int mesh, int qubit);
+    int i;
+    int j;
+    i = qubit / SIDE;
+    j = qubit % SIDE;
+    if ((i + j) % 2 == mesh) begin
+      return plaquette_exists(mesh, i, j) ? node_number(mesh, i, j) : node_number(mesh, i + 1, j + 1);
     end
-    return table_out;
+    return plaquette_exists(mesh, i, j + 1) ? node_number(mesh, i, j + 1) : node_number(mesh, i + 1, j);
   endfunction
 
-  localparam qubit_table_t QUBIT_OWNER_NODE      = build_owners(1'b0);
-  localparam qubit_table_t QUBIT_OWNER_DIRECTION = build_owners(1'b1);
+  function automatic int qubit_owner_direction(int mesh, int qubit);
+    int i;
+    int j;
+    i = qubit / SIDE;
+    j = qubit % SIDE;
+    if ((i + j) % 2 == mesh) begin
+      return plaquette_exists(mesh, i, j) ? DIR_PLUS_U : DIR_MINUS_U;
+    end
+    return plaquette_exists(mesh, i, j + 1) ? DIR_PLUS_V : DIR_MINUS_V;
+  endfunction
 
   // Tile quadrant of a node, from its site in the plaquette array
   function automatic int node_quadrant(int mesh, int node);
-    return 2 * int'(int'(NODE_ROW[mesh][node]) >= SITES / 2) + int'(int'(NODE_COLUMN[mesh][node]) >= SITES / 2);
+    return 2 * int'(node_row(mesh, node) >= SITES / 2) + int'(node_column(mesh, node) >= SITES / 2);
   endfunction
 
 endpackage
