@@ -122,7 +122,9 @@ The message for round k of a patch leaves after round k + W - 1 of that
 patch has been taken, where W is ``WINDOW_ROUNDS``. Each patch takes a round
 every 1,200 cycles with no stall, while the correction stream is not held
 back. Back-pressure on the correction stream reaches ``syn_ready`` after
-about two rounds of the patch concerned, and no round or message is lost.
+about three rounds of the patch concerned (the intake slot, the tile's
+output register and the staging slot each hold one), and no round or
+message is lost.
 
 A round that arrives for a patch whose intake slot is full waits at the
 head of the stream, which holds ``syn_ready`` low for every patch until the
@@ -209,9 +211,11 @@ maximum, and are cleared by a core reset or by ``CLEAR``.
 ``FLUSH`` bit p reads 1 from the write until patch p has committed every
 round it took before the flush. ``STATUS.FLUSH_BUSY`` is the same bit as
 seen by the core. ``STATUS.CONFIG_LOADED`` is 1 when the core copy of
-``CTRL`` equals the register. ``STATUS.CORE_READY`` is 1 when the core is
-out of reset and has loaded its configuration. ``STATUS.TILE_BUSY`` bit p is
-1 while tile p decodes or holds an unsent commit.
+``CTRL``, as last reported by the core, equals the register.
+``STATUS.CORE_READY`` is 1 when the core is out of reset and has loaded
+its configuration, and falls within a few ``hclk`` cycles of a core reset.
+``STATUS.TILE_BUSY`` bit p is 1 while tile p decodes or flushes, or
+while its commit waits in the tile or in its staging slot.
 
 5.3 Transfers between the clocks
 --------------------------------
@@ -223,12 +227,17 @@ its own, which neither reset clears and which changes only while request
 and acknowledge are both low. A transfer starts after every write to
 ``CTRL``, ``FLUSH`` or ``CLEAR``, and whenever the core reports that it has
 no configuration (after a core reset). Writes that come while a transfer is
-in flight are merged into the next one. A flush or clear therefore reaches
+in flight are merged into the next one. The word carries a flag that says
+whether ``CTRL`` was written since the last transfer, and the core takes
+``PATCH_ENABLE`` only when the flag is set or it has no configuration, so a
+flush written after an AHB reset alone does not change the decoder's
+configuration. A flush or clear therefore reaches
 the core at most about 25 ns after its write.
 
 Status crosses back the same way as a snapshot, which the core takes in one
 cycle, so a read returns a coherent set of counters no older than about
-40 ns. A read of a counter while it changes returns either the old or the
+40 ns. The AHB copy of the snapshot is cleared by ``hresetn``, so counter
+reads return 0 for up to about 40 ns after an AHB reset alone. A read of a counter while it changes returns either the old or the
 new snapshot, never a mix.
 
 5.4 Flush
