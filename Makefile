@@ -231,3 +231,49 @@ clean-tile:
 clean-top:
 	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports) \
 	       $(TOP_BUILD)/qdec_top_placed.* $(TOP_BUILD)/place_*
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+
+.PHONY: model cases
+
+model:
+	python3 model/check_regions.py
+	python3 model/gen_cases.py --check
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+LEVEL_LEFS     := $(TECH_LEF) $(CELL_LEFS)
+
+.PHONY: function-tile function-top early-tile early-top check-floorplan check-placed ci
+
+function-tile:
+	$(SIGNOFF) run signoff/qdec_tile.toml --only $(FUNCTION_CHECKS)
+
+function-top:
+	$(SIGNOFF) run signoff/qdec_top.toml --only $(FUNCTION_CHECKS)
+
+early-tile: $(TILE_PLACED)
+	$(SIGNOFF) run signoff/qdec_tile.toml --early $(TILE_PLACED)
+
+early-top: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/qdec_top.toml --early $(TOP_PLACED)
+
+check-floorplan: $(TILE_PLACED) $(TOP_PLACED)
+	python3 scripts/check_floorplan.py --level qdec_tile --def $(TILE_PLACED) --lef $(LEVEL_LEFS)
+	python3 scripts/check_floorplan.py --level qdec_top --def $(TOP_PLACED) --lef $(LEVEL_LEFS) $(TILE_VIEWS)/qdec_tile.lef
+
+check-placed: $(TILE_PLACED) $(TOP_PLACED)
+	python3 scripts/check_placed_timing.py qdec_tile $(TILE_BUILD)/place_timing.txt signoff/pending
+	python3 scripts/check_placed_timing.py qdec_top $(TOP_BUILD)/place_timing.txt signoff/pending
+
+# Landing checks, in the order of their cost
+ci: model function-tile function-top place-tile views-tile place-top check-floorplan check-placed early-tile early-top

@@ -50,7 +50,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/qdec_model.py",
-  "macros": [],
+  "macros": ["qdec_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/qdec_top/config.mk", "sdc": ["constraints/qdec_top_func.sdc"]},
   "goal": {"figure": "bench_decode_cycles", "claimed": null},
