@@ -53,7 +53,7 @@
       "+test=ahb",
       "+test=reset_core +seed=3",
       "+test=reset_ahb +seed=4",
-      "+test=reset_both +seed=5",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=flush",
       "+test=shift"
     ]

@@ -182,8 +182,8 @@ captures a configuration word that is partly old and partly new.
 The slave has zero wait states and always answers OKAY. Only word
 transfers (``hsize`` = 2) have an effect. A narrower write is ignored, and
 a narrower read returns the whole word. ``haddr[1:0]`` and
-``haddr[31:12]`` are ignored. Unmapped addresses read as 0 and ignore
-writes. ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
+``haddr[31:12]`` are ignored. Unmapped addresses and reserved bits read
+as 0, and writes to them are ignored. ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
 
 5.2 Register map
 ----------------

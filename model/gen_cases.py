@@ -199,7 +199,10 @@ def case_overload():
     streams = []
     for _ in range(PATCHES):
         stream = PatchStream()
-        for index in range(10):
+
+        # A port stall needs the window plus two rounds in flight per patch,
+        # so twelve rounds cover every window up to 10
+        for index in range(12):
             misread = ALL_NODES if index % 2 == 0 else 0
             stream.add_round(x_misread=misread, z_misread=misread)
         stream.add_flush()

@@ -1,0 +1,117 @@
+.. ==========================================================================
+.. verification.rst : Cumnock-QDEC testbench runs
+.. ==========================================================================
+
+==============================
+Cumnock-QDEC verification
+==============================
+
+1 Testbench
+===========
+
+The top-level testbench ``qdec_tb`` (tb/qdec_tb.sv) drives ``qdec_top``
+at its ports only. It is written from the Cumnock-QDEC interface and the
+Cumnock-QDEC specification, not from the RTL. The syndrome rounds, the
+injected errors and the expected correction messages come from the
+reference model, as the cases in tests/cases, whose formats the
+Cumnock-QDEC test cases document gives (section 2).
+
+Each run is selected by ``+test=NAME``, with an optional ``+seed=N`` for the
+random traffic, and takes the core clock period from ``+period_ns``. The
+fabric clock runs at 2.5 ns and the shift clock at 10 ns, at phases that
+are not related to the core clock. A run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and a watchdog fails a run in which no beat, message or
+step has moved for 12,000 core cycles.
+
+2 Checks
+========
+
+Every run checks the following, whatever else it does:
+
+* Every correction message equals the model's next message for its patch,
+  bit for bit, and no message is missing or extra.
+* A message is four beats of one patch, ``corr_last`` is set on the fourth
+  only, and bits 242 to 255 are 0.
+* No message for round k leaves before round k + W - 1 of its patch has
+  been taken, unless a flush covers it, and every round gives exactly one
+  message.
+* The design holds a correction beat while ``corr_ready`` is low, and the
+  testbench holds its syndrome beat while ``syn_ready`` is low.
+* ``syn_ready``, ``corr_valid``, ``hreadyout`` and ``hresp`` are never
+  unknown after reset, and ``syn_ready`` and ``corr_valid`` stay low from a
+  core reset until 32 cycles after its release.
+* ``hreadyout`` is high and ``hresp`` is OKAY in every transfer.
+* At the end, after every patch has been flushed and ``FLUSH`` reads 0,
+  ``STATUS`` shows an idle, loaded core, and the counters equal the
+  testbench's own counts.
+* The errors of each patch XOR all its messages leave no stabilizer set in
+  either mesh, computed from the geometry of the specification (section
+  2.1), and the parity over one logical representative of each type counts
+  the logical errors.
+
+3 Runs
+======
+
+The runs are listed below. Rounds are sent in the order of the case file,
+except where a run paces them.
+
+.. table:: Runs of the testbench
+
+   ==============  ==========  ===============================================================
+   Run             Case        Checks
+   ==============  ==========  ===============================================================
+   ``workload``    workload    Each patch one round every 1,200 cycles, staggered by 150
+                               cycles, ``corr_ready`` high. No intake stall, and the longest
+                               decode phase (``DECODE_MAX``) at most 900 cycles. Prints the
+                               figures ``decode_cycles``, ``intake_stall_cycles``,
+                               ``workload_start_ns`` and ``workload_end_ns`` (the steady
+                               window for power).
+   ``traffic``     traffic     Random gaps between and within rounds, random ``corr_ready``,
+                               and ``corr_ready`` low for 3,200 cycles. Nothing lost or
+                               reordered.
+   ``single``      single      Rounds back to back. Every single data error is corrected with
+                               no logical error.
+   ``corner``      corner      Weight-2 corner, three-root layouts and misreads.
+   ``overload``    overload,   Every round back to back, which must stall ``syn_ready`` and
+                   traffic     lose nothing. The traffic case then follows at the normal rate
+                               with no stall. Flushed patches whose last raw bits are 0 are in
+                               their reset state, so no reset is needed between the cases.
+   ``malformed``   traffic     Spare bits set, a lone last beat, a first beat followed by a
+                               beat of another patch, by a last beat of another patch and by a
+                               round of its own patch, and a round for a disabled patch.
+                               ``MALFORMED`` and ``DROPPED`` counts, expected stream unchanged.
+   ``ahb``         short       ``ID``, reset values, ignored address bits, narrow transfers,
+                               unmapped addresses, read-only registers, back-to-back transfers
+                               with reads right after writes, ``IDLE`` and ``BUSY`` transfers,
+                               counters and ``CLEAR``.
+   ``reset_core``  traffic,    Core reset of 4 cycles in mid-traffic: messages before it match
+                   short       the model, AHB transfers continue and ``CTRL`` keeps its value,
+                               a ``CTRL`` write and a syndrome beat in the first cycle after
+                               the release, then the short case exactly. A second core reset
+                               with rounds in idle tiles' windows, then the short case again.
+   ``reset_ahb``   traffic,    AHB reset of 2 cycles in mid-traffic while the core runs an
+                   short       older ``CTRL``: the traffic completes exactly, a write during
+                               the reset is ignored, registers read their reset values,
+                               ``CONFIG_LOADED`` reads 0 until ``CTRL`` is written, and reads in
+                               the first cycle after the release are captured. The same reset
+                               with the core in reset, with a write in the first cycle that
+                               the core then loads.
+   ``reset_both``  short       Both resets at their minimum lengths from the start state, then
+                               with their start swept over 36 core cycles after a ``CTRL``
+                               write. Each time ``CTRL``, ``FLUSH`` and ``STATUS`` read their
+                               reset values and every patch takes a round. Then the short case.
+   ``flush``       overload    ``corr_ready`` held low, so that each patch's last round waits in
+                               the intake when its flush is written. ``FLUSH`` reads 1 until
+                               the stream is released, and every round still gives exactly one
+                               message.
+   ``shift``       short       ``scan_mode`` and ``scan_en`` high in each of the eight shift
+                               sessions with random inputs: ``hreadyout`` high and every other
+                               functional output low. Then both resets and the short case.
+   ==============  ==========  ===============================================================
+
+4 Random start state
+====================
+
+The ``reset_both`` run is meant to start from a random register state. The
+simulator's own option for random initial values is given on its command
+line in tools/run_bench.sh, because the testbench cannot set it.
