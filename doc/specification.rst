@@ -427,3 +427,93 @@ a residual with no syndrome in either mesh. The dense workload shows
 detection events at 14.9% of stabilizers a round, and with a window of 8
 rounds its decode phases take on average 2.6 growth steps, 7.5 token hops
 and 6.6 resolutions, and at most 8 steps, 15 hops and 13 resolutions.
+
+10 Sizes and budgets
+====================
+
+10.1 Window and cell counts
+---------------------------
+
+Growth, touch and token logic is needed only in layers 0 to 4, because
+every node lies within 4 links of a boundary edge, so every region touches
+by step 4 and a position above layer 4 is never claimed before the first
+touch. Layers 5 and up hold events only. A layer above 4 therefore costs
+about two registers a node, and the window was set to 10 rounds, the size
+nearest the planned 32,000 cells of those tried. The synthesized counts
+are listed below (trial synthesis of the tile at the slow corner).
+
+.. table:: Tile cells by window
+
+   ======  ======  =========
+   Window  Cells   Registers
+   ======  ======  =========
+   4       20,871  3,697
+   5       23,537  4,058
+   8       24,419  4,416
+   10      25,095  4,663
+   ======  ======  =========
+
+10.2 Outlines
+-------------
+
+The tile is square, sized so that the placed tile, with its taps, clock
+tree and repair buffers, sits at 68% utilization: the side is the square
+root of the synthesized area with scan flops, times 1.05, over 0.68,
+rounded up to a pair of rows (0.54 um). The block is four tile pitches of
+tile and channel wide and two tiles and the spine tall.
+
+.. table:: Outlines
+
+   ===================  ====================  ========================================
+   Item                 Size                  Origin
+   ===================  ====================  ========================================
+   Tile                 75.6 x 75.6 um        3,322 um2 synthesized, window 10
+   Channel              12.0 um               Plan limit 12 um
+   Spine                21.6 um               Beat bus, chain and slots, 40 rows
+   Block                338.4 x 172.8 um      4 x 75.6 + 3 x 12.0, 2 x 75.6 + 21.6
+   ===================  ====================  ========================================
+
+10.3 Tile port budgets
+----------------------
+
+The tile's port budgets count from the mean clock arrival at the tile's
+registers, as the block's do. A path across the tile edge is a spine
+register, a short wire and the tile pin, then an input buffer and one
+register, or a little handshake logic, inside the tile. The spine's share
+of such a path is about 160 ps at the slow corner with derates: 60 ps of
+clock-to-output, 40 ps for a buffer and up to 30 um of wire, and up to
+60 ps of skew between the spine register and the tile's mean arrival.
+Every budget below leaves the spine about twice that share.
+
+.. table:: Tile port budgets
+
+   =============================================  =====  ===========  ===========  ===========
+   Ports                                          Mode   Input (ps)   Output (ps)  Inside (ps)
+   =============================================  =====  ===========  ===========  ===========
+   ``rst_n``, ``round_flush``, ``round_x/z``      both   0 to 350                  458
+   ``round_valid``, ``corr_ready``                both   0 to 300                  508
+   All outputs but ``scan_out``                   both                0 to 500     308
+   ``scan_in``, ``scan_out``                      func   0 to 350     0 to 500
+   ``scan_in``, ``scan_out``                      shift  0 to 5,000   0 to 5,000
+   =============================================  =====  ===========  ===========  ===========
+
+``round_valid`` and ``corr_ready`` feed the tile's handshake logic
+directly, so they get 50 ps less than the registered inputs. Every output
+comes from a register, and the tile keeps 308 ps for clock-to-output and
+the route to its pin edge. The spine then has 500 ps for its wire, the
+handshake logic on ``round_ready`` and ``corr_valid``, and setup. Minimum
+delays are 0, so hold at the pins is closed inside the tile. In ``shift``
+the tile's scan ports get half the shift period each way, and the block's
+own 40% leaves 1,000 ps for the route from the south edge to a tile. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF, as at the
+block's ports.
+
+10.4 Throughput and latency
+---------------------------
+
+A patch takes a round every 1,200 cycles, and its decode phase must end
+within 900 cycles on the dense workload. The syndrome path adds about 8
+cycles (skid buffer, four columns of the beat bus, slot, tile input) and
+the correction path about 10 (staging, four columns of the chain, output
+queue and register), against a round of 1,200. A message for round k
+leaves after round k + 9 of its patch has been taken.
