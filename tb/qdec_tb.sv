@@ -172,6 +172,7 @@ module qdec_tb;
   real core_drive  = 0.2;
   real hclk_drive  = 0.5;
   bit  setup_done  = 1'b0;
+  bit  test_started = 1'b0;
 
   function automatic void fail(string message);
     error_count++;
@@ -1131,34 +1132,37 @@ module qdec_tb;
   task automatic power_up(input bit minimum);
     source_idle();
     #(0.1);
-    fork
-      if (minimum) begin
-        both_reset_pulse(random_fraction());
-      end else begin
-        core_rst_n   = 1'b0;
-        hresetn      = 1'b0;
-        driver_abort = 1'b1;
-        repeat (12) @(posedge core_clk);
-        #(core_period * random_fraction());
-        core_rst_n = 1'b1;
-        @(posedge hclk);
-        #(hclk_drive);
-        hresetn = 1'b1;
-      end
-      begin
-        wait (core_rst_n === 1'b0);
-        @(posedge core_clk);
-        core_checks_on = 1'b1;
-      end
-      begin
-        wait (hresetn === 1'b0);
-        repeat (2) @(posedge hclk);
-        ahb_checks_on = 1'b1;
-      end
-    join
+    if (minimum) begin
+      both_reset_pulse(random_fraction());
+    end else begin
+      core_rst_n   = 1'b0;
+      hresetn      = 1'b0;
+      driver_abort = 1'b1;
+      repeat (12) @(posedge core_clk);
+      #(core_period * random_fraction());
+      core_rst_n = 1'b1;
+      @(posedge hclk);
+      #(hclk_drive);
+      hresetn = 1'b1;
+    end
     core_enable = 8'hFF;
     wait_core_ready(2000.0);
   endtask
+
+  // Port checks start once each reset has been seen
+  initial begin : core_check_enable
+    wait (setup_done);
+    wait (core_rst_n === 1'b0);
+    @(posedge core_clk);
+    core_checks_on = 1'b1;
+  end
+
+  initial begin : ahb_check_enable
+    wait (setup_done);
+    wait (hresetn === 1'b0);
+    repeat (2) @(posedge hclk);
+    ahb_checks_on = 1'b1;
+  end
 
   // Asserted at a random phase, held for exactly the given number of periods
   task automatic core_reset_pulse(input int length);
@@ -1620,6 +1624,24 @@ module qdec_tb;
     ahb_read(REG_CTRL, value);
     if (value !== CTRL_RESET)
       fail($sformatf("CTRL reads %h at the end", value));
+
+    // Core reset alone, the decoder reloads the written CTRL
+    ahb_write(REG_CTRL, 32'h0000_007F);
+    wait_config_loaded();
+    core_enable = 8'h7F;
+    core_reset_pulse(4);
+    wait_core_ready(2000.0);
+    begin_case();
+    direct_start();
+    for (int p = 0; p < PATCHES; p++)
+      send_round(p, random_word(), random_word());
+    wait_ns(200.0);
+    check_counters();
+    ahb_write(REG_CTRL, CTRL_RESET);
+    core_enable = 8'hFF;
+    core_reset_pulse(4);
+    wait_core_ready(2000.0);
+    run_case("short", PACE_BURST, 1'b0);
   endtask
 
   task automatic test_reset_ahb();
@@ -1840,23 +1862,113 @@ module qdec_tb;
 
     build_geometry();
     power_up(test_name == "reset_both");
+    test_started = 1'b1;
+  end
 
-    case (test_name)
-      "workload":   test_workload();
-      "traffic":    test_traffic();
-      "single":     run_case("single", PACE_BURST, 1'b1);
-      "corner":     run_case("corner", PACE_BURST, 1'b0);
-      "overload":   test_overload();
-      "malformed":  test_malformed();
-      "ahb":        test_ahb();
-      "reset_core": test_reset_core();
-      "reset_ahb":  test_reset_ahb();
-      "reset_both": test_reset_both();
-      "flush":      test_flush();
-      "shift":      test_shift();
-      default:      fail($sformatf("unknown test '%s'", test_name));
-    endcase
-    end_run();
+  // One process a test keeps each process small for the simulator.
+  initial begin : run_workload
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin : run_traffic
+    wait (test_started);
+    if (test_name == "traffic") begin
+      test_traffic();
+      end_run();
+    end
+  end
+
+  initial begin : run_single
+    wait (test_started);
+    if (test_name == "single") begin
+      run_case("single", PACE_BURST, 1'b1);
+      end_run();
+    end
+  end
+
+  initial begin : run_corner
+    wait (test_started);
+    if (test_name == "corner") begin
+      run_case("corner", PACE_BURST, 1'b0);
+      end_run();
+    end
+  end
+
+  initial begin : run_overload
+    wait (test_started);
+    if (test_name == "overload") begin
+      test_overload();
+      end_run();
+    end
+  end
+
+  initial begin : run_malformed
+    wait (test_started);
+    if (test_name == "malformed") begin
+      test_malformed();
+      end_run();
+    end
+  end
+
+  initial begin : run_ahb
+    wait (test_started);
+    if (test_name == "ahb") begin
+      test_ahb();
+      end_run();
+    end
+  end
+
+  initial begin : run_reset_core
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      end_run();
+    end
+  end
+
+  initial begin : run_reset_ahb
+    wait (test_started);
+    if (test_name == "reset_ahb") begin
+      test_reset_ahb();
+      end_run();
+    end
+  end
+
+  initial begin : run_reset_both
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      end_run();
+    end
+  end
+
+  initial begin : run_flush
+    wait (test_started);
+    if (test_name == "flush") begin
+      test_flush();
+      end_run();
+    end
+  end
+
+  initial begin : run_shift
+    wait (test_started);
+    if (test_name == "shift") begin
+      test_shift();
+      end_run();
+    end
+  end
+
+  initial begin : run_unknown
+    wait (test_started);
+    if (!(test_name inside {"workload", "traffic", "single", "corner", "overload", "malformed",
+                            "ahb", "reset_core", "reset_ahb", "reset_both", "flush", "shift"})) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      end_run();
+    end
   end
 
 endmodule
