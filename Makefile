@@ -142,6 +142,7 @@ TOP_RTL := rtl/qdec_pkg.sv \
            rtl/qdec_clock_gate.sv \
            rtl/qdec_clock_mux.sv \
            rtl/qdec_sync.sv \
+           rtl/qdec_sync_set.sv \
            rtl/qdec_reset_sync.sv \
            rtl/qdec_intake.sv \
            rtl/qdec_staging.sv \
@@ -277,3 +278,6 @@ check-placed: $(TILE_PLACED) $(TOP_PLACED)
 
 # Landing checks, in the order of their cost
 ci: model function-tile function-top place-tile views-tile place-top check-floorplan check-placed early-tile early-top
+
+# Scan shift and four-state reset checks
+include tools/dft.mk

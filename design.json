@@ -5,6 +5,7 @@
     "rtl/qdec_clock_gate.sv",
     "rtl/qdec_clock_mux.sv",
     "rtl/qdec_sync.sv",
+    "rtl/qdec_sync_set.sv",
     "rtl/qdec_node.sv",
     "rtl/qdec_mesh.sv",
     "rtl/qdec_touch_tree.sv",
@@ -21,17 +22,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833333, "target_ns": 0.833333},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "qdec_tb",
-    "files": ["tb/qdec_tb.sv"],
+    "files": [
+      "tb/qdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,9 +77,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/qdec_model.py",
-  "macros": ["qdec_tile"],
+  "macros": [
+    "qdec_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qdec_top/config.mk", "sdc": ["constraints/qdec_top_func.sdc"]},
-  "goal": {"figure": "bench_decode_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qdec_top/config.mk",
+    "sdc": [
+      "constraints/qdec_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decode_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,6 +27,7 @@
     "files": [
       "rtl/qdec_clock_mux.sv",
       "rtl/qdec_sync.sv",
+      "rtl/qdec_sync_set.sv",
       "rtl/qdec_reset_sync.sv",
       "rtl/qdec_intake.sv",
       "rtl/qdec_staging.sv",

@@ -307,7 +307,14 @@ The minimum lengths follow from the logic each reset must clear. Because
 covers the fan-out pipeline (4 stages) and every tile gate's latch, 4
 cycles of ``core_clk`` are enough. The AHB side clears in one ``hclk``
 edge, and its handshake flops wait for the far side to return to idle,
-so 2 cycles of ``hclk`` are enough. Synchronizer flops have no reset.
+so 2 cycles of ``hclk`` are enough. Synchronizer flops have no reset,
+except the fabric side's acknowledge synchronizer, which ``hresetn`` sets.
+After an AHB reset the fabric side therefore reads the acknowledge as high
+until its true level has passed both stages, and it starts a transfer only
+after the acknowledge has read low for four cycles in a row. This also keeps
+every control output known after both resets at their minimum lengths in a
+four-state simulation of the netlist, where an unreset synchronizer would
+hold an unknown value until the far side leaves reset.
 
 5.4 Crossings
 -------------

@@ -45,7 +45,7 @@ module qdec_reg_cdc
   input  logic [31:0]        dropped
 );
 
-  localparam logic [2:0] DRAIN_CYCLES = 3'd4;
+  localparam int DRAIN_CYCLES = 4;
 
   // Configuration crossing
   logic               config_req;
@@ -66,8 +66,8 @@ module qdec_reg_cdc
   logic               snapshot_load;
 
   // Fabric side after its reset
-  logic [2:0]         drain_count;
-  logic               drained;
+  logic [DRAIN_CYCLES-1:0] ack_history;
+  logic                    drained;
 
   // -------------------------------------------------------------------------
   // Synchronizers
@@ -79,10 +79,13 @@ module qdec_reg_cdc
     .q   (config_req_synced)
   );
 
-  qdec_sync u_config_ack_sync (
-    .clk (fabric_clk),
-    .d   (config_ack),
-    .q   (config_ack_synced)
+  // Set, not cleared, by hresetn: after the reset the fabric side reads the
+  // acknowledge as high until the true level has passed both stages.
+  qdec_sync_set u_config_ack_sync (
+    .clk   (fabric_clk),
+    .set_n (hresetn),
+    .d     (config_ack),
+    .q     (config_ack_synced)
   );
 
   qdec_sync u_status_req_sync (
@@ -109,9 +112,12 @@ module qdec_reg_cdc
 
   // An acknowledge that the core raised for a request cut short by hresetn
   // can still be in its synchronizer when the reset ends. The fabric side
-  // waits until the acknowledge has read low for four cycles, so that such an
-  // acknowledge never completes the next transfer.
-  assign drained = drain_count == 3'd0;
+  // waits until the acknowledge has read low for four cycles in a row, so
+  // that such an acknowledge never completes the next transfer, and the same
+  // wait follows every transfer. The samples shift on every cycle, with no
+  // enable, so an unknown sample from the unreset synchronizer at power-up
+  // has left after four cycles.
+  assign drained = ack_history == '0;
 
   assign config_load    = drained & ~config_req & ~config_ack_synced & (config_request | ~core_ready);
   assign config_landed  = config_req & config_ack_synced;
@@ -120,15 +126,11 @@ module qdec_reg_cdc
 
   always_ff @(posedge fabric_clk) begin
     if (!hresetn) begin
-      drain_count <= DRAIN_CYCLES;
+      ack_history <= '1;
       config_req  <= 1'b0;
       status_ack  <= 1'b0;
     end else begin
-      if (config_ack_synced & ~drained) begin
-        drain_count <= DRAIN_CYCLES;
-      end else if (~drained) begin
-        drain_count <= drain_count - 3'd1;
-      end
+      ack_history <= {ack_history[DRAIN_CYCLES-2:0], config_ack_synced};
       if (config_load) begin
         config_req <= 1'b1;
       end else if (config_landed) begin
