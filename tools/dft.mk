@@ -8,27 +8,13 @@ DFT_SHIFT_LIMIT  ?= 4096
 DFT_TIMEOUT      ?= 1200
 DFT_RESET_ARGS   ?=
 
-# Routed netlists, else placed
-DFT_TILE_NETLIST := $(firstword $(wildcard build/tile/final/qdec_tile.v) $(DFT_BUILD)/qdec_tile_placed.v)
-DFT_TOP_NETLIST  := $(firstword $(wildcard build/top/final/qdec_top.v) $(DFT_BUILD)/qdec_top_placed.v)
+# Routed netlists of both levels
+DFT_TILE_NETLIST := $(TILE_FINAL)/qdec_tile.v
+DFT_TOP_NETLIST  := $(TOP_FINAL)/qdec_top.v
 
 scan_flops        = $$(grep -c '^ *SDFH' $(1))
 
 .PHONY: check-scan-tile check-scan-top check-reset-x
-
-# ----------------------------------------------------------------------------
-# Netlists of the placed layouts
-# ----------------------------------------------------------------------------
-
-$(DFT_BUILD)/qdec_tile_placed.v: $(TILE_RESULTS)/3_place.odb scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DB=$< NETLIST_VERILOG=$@ \
-	$(LAYOUT_SCRIPT) scripts/write_netlist.tcl > $(DFT_BUILD)/qdec_tile_netlist.log 2>&1
-
-$(DFT_BUILD)/qdec_top_placed.v: $(TOP_RESULTS)/3_place.odb scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DB=$< NETLIST_VERILOG=$@ \
-	$(LAYOUT_SCRIPT) scripts/write_netlist.tcl > $(DFT_BUILD)/qdec_top_netlist.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks
