@@ -12,6 +12,7 @@
     "rtl/qdec_sequencer.sv",
     "rtl/qdec_tile.sv",
     "rtl/qdec_reset_sync.sv",
+    "rtl/qdec_event_counter.sv",
     "rtl/qdec_intake.sv",
     "rtl/qdec_staging.sv",
     "rtl/qdec_output.sv",

@@ -29,6 +29,7 @@
       "rtl/qdec_sync.sv",
       "rtl/qdec_sync_set.sv",
       "rtl/qdec_reset_sync.sv",
+      "rtl/qdec_event_counter.sv",
       "rtl/qdec_intake.sv",
       "rtl/qdec_staging.sv",
       "rtl/qdec_output.sv",

@@ -119,6 +119,7 @@ module qdec_intake
   logic                             round_event_mid;
   logic                             drop_event_mid;
   logic [1:0]                       malformed_event_mid;
+  logic                             counter_clear;
   logic [PATCHES-1:0]               head_flush_mid;
   logic [PATCHES-1:0]               outer_status;
   logic [2:0]                       transit_count;
@@ -421,16 +422,27 @@ module qdec_intake
   // Counters
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!centre_rst_n || clear) begin
-      rounds_in <= '0;
-      malformed <= '0;
-      dropped   <= '0;
-    end else begin
-      rounds_in <= rounds_in + 32'(round_event_mid);
-      malformed <= malformed + 32'(malformed_event_mid);
-      dropped   <= dropped + 32'(drop_event_mid);
-    end
-  end
+  assign counter_clear = !centre_rst_n || clear;
+
+  qdec_event_counter u_rounds_counter (
+    .clk       (clk),
+    .clear     (counter_clear),
+    .increment ({1'b0, round_event_mid}),
+    .count     (rounds_in)
+  );
+
+  qdec_event_counter u_malformed_counter (
+    .clk       (clk),
+    .clear     (counter_clear),
+    .increment (malformed_event_mid),
+    .count     (malformed)
+  );
+
+  qdec_event_counter u_dropped_counter (
+    .clk       (clk),
+    .clear     (counter_clear),
+    .increment ({1'b0, drop_event_mid}),
+    .count     (dropped)
+  );
 
 endmodule

@@ -64,6 +64,7 @@ module qdec_output
   // Message count
   logic                          message_east;
   logic                          message_mid;
+  logic                          counter_clear;
 
   // -------------------------------------------------------------------------
   // Scheduler
@@ -194,12 +195,13 @@ module qdec_output
     message_mid  <= message_east;
   end
 
-  always_ff @(posedge clk) begin
-    if (!centre_rst_n || clear) begin
-      messages_out <= '0;
-    end else begin
-      messages_out <= messages_out + 32'(message_mid);
-    end
-  end
+  assign counter_clear = !centre_rst_n || clear;
+
+  qdec_event_counter u_messages_counter (
+    .clk       (clk),
+    .clear     (counter_clear),
+    .increment ({1'b0, message_mid}),
+    .count     (messages_out)
+  );
 
 endmodule

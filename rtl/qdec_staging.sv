@@ -6,6 +6,7 @@ module qdec_staging
   import qdec_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic [3:0]                     column_rst_n,
   input  logic                           centre_rst_n,
 
@@ -125,11 +126,21 @@ module qdec_staging
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (commit_take[p]) begin
-        slot_x[p] <= commit_x[p];
-        slot_z[p] <= commit_z[p];
-      end
+    // Each slot has its own gated clock, so the take drives one clock gate
+    // rather than the enables of 242 registers, a path that starts at the
+    // tile's output pin.
+    logic slot_clk;
+
+    qdec_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (commit_take[p]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_x[p] <= commit_x[p];
+      slot_z[p] <= commit_z[p];
     end
 
     always_ff @(posedge clk) begin

@@ -220,6 +220,7 @@ module qdec_top
 
   qdec_staging u_staging (
     .clk           (core_tree_clk),
+    .scan_en       (scan_en),
     .column_rst_n  (column_rst_n),
     .centre_rst_n  (centre_rst_n),
     .commit_valid  (commit_valid),
