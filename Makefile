@@ -76,7 +76,7 @@ TILE_FLOW    := $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=
 
 TILE_FLOORPLAN_SCRIPTS := flow/scripts/tile_outline.tcl flow/scripts/tile_pins.tcl \
                           flow/scripts/scan_replace.tcl flow/scripts/tile_pdn.tcl
-TILE_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
+TILE_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/layer_rc.tcl \
                           flow/scripts/save_picture.tcl
 
 .PHONY: synth-tile floorplan-tile place-tile views-tile
@@ -115,23 +115,83 @@ $(TILE_PLACED) $(TILE_RESULTS)/3_place.odb &: $(TILE_STAMPS)/place.sum
 	$(LAYOUT_SCRIPT) flow/scripts/place_report.tcl > $(TILE_BUILD)/place_report.log 2>&1
 	$(call picture,$(TILE_PLACED),$(TILE_BUILD)/qdec_tile_placed.png)
 
-# Abstract and timing views of the placed tile, a session a corner
+# ----------------------------------------------------------------------------
+# Tile: clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+TILE_REPORTS := $(TILE_BUILD)/reports/asap7/qdec_tile/base
+TILE_LOGS    := $(TILE_BUILD)/logs/asap7/qdec_tile/base
+TILE_FINAL   := $(TILE_BUILD)/final
+
+# Both corners from the clock tree on
+TILE_LATE_FLOW := $(TILE_FLOW) CORNERS='slow fast' SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)'
+
+TILE_CTS_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/tile_clock.tcl flow/scripts/post_cts_repair.tcl
+
+# Stage reports: one session a corner, the clocks and block pins to measure
+TILE_REPORT_CLOCKS := clk
+TILE_SLOW_BLOCKS   :=
+TILE_FAST_BLOCKS   :=
+
+.PHONY: cts-tile grt-tile route-tile final-tile
+
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+grt-tile: $(TILE_RESULTS)/5_1_grt.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_FINAL)/qdec_tile.gds
+
+$(TILE_STAMPS)/cts.sum: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_SDC) $(TILE_CONFIG) \
+	  $(TILE_CTS_SCRIPTS),$(LAYOUT_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sum
+	$(TILE_LATE_FLOW) do-cts
+	$(call stage_report,TILE,4_cts,placement,4_*)
+
+$(TILE_STAMPS)/grt.sum: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.sum
+	$(TILE_LATE_FLOW) do-5_1_grt
+	$(call stage_report,TILE,5_1_grt,global_routing,5_1_*)
+
+$(TILE_STAMPS)/route.sum: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/5_1_grt.odb $(TILE_RESULTS)/5_1_grt.sdc $(TILE_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sum
+	$(TILE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_STAMPS)/final.sum: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+
+# Fill, extraction, the merged GDS, and the files handed on
+$(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.def $(TILE_FINAL)/qdec_tile.v &: $(TILE_STAMPS)/final.sum
+	$(TILE_LATE_FLOW) do-finish
+	$(TILE_LATE_FLOW) do-gds
+	@mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/qdec_tile.def
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/qdec_tile.v
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/qdec_tile.gds
+	$(call stage_report,TILE,6_final,$(TILE_RESULTS)/6_final.spef,5_2_* 5_3_* 6_*,routed)
+	$(call picture,$(TILE_FINAL)/qdec_tile.def,$(TILE_FINAL)/qdec_tile.png)
+
+# Abstract and timing views of the routed tile, a session a corner
 VIEW_CORNERS := ss tt ff
 view_libs     = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
-$(TILE_STAMPS)/views.sum: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/scripts/tile_views.tcl flow/scripts/tile_lef.tcl, \
-	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+$(TILE_STAMPS)/views.sum: $(TILE_FINAL)/qdec_tile.def FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
+	  flow/scripts/tile_views.tcl flow/scripts/tile_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
 	@mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEWS)/qdec_tile_views.sdc
 	$(foreach corner,$(VIEW_CORNERS), \
-	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	VIEW_SDC=$(TILE_VIEWS)/qdec_tile_views.sdc VIEW_CORNER=$(corner) \
 	VIEW_LIBS='$(call view_libs,$(corner))' VIEW_DIR=$(TILE_VIEWS) \
 	$(LAYOUT_SCRIPT) flow/scripts/tile_views.tcl > $(TILE_VIEWS)/$(corner).log 2>&1 &&) true
-	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb VIEW_LEF=$@ \
+	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/tile_lef.tcl > $(TILE_VIEWS)/lef.log 2>&1
 
 # ----------------------------------------------------------------------------
@@ -144,6 +204,7 @@ TOP_RTL := rtl/qdec_pkg.sv \
            rtl/qdec_sync.sv \
            rtl/qdec_sync_set.sv \
            rtl/qdec_reset_sync.sv \
+           rtl/qdec_event_counter.sv \
            rtl/qdec_intake.sv \
            rtl/qdec_staging.sv \
            rtl/qdec_output.sv \
@@ -161,13 +222,13 @@ TOP_PLACED  := $(TOP_BUILD)/qdec_top_placed.def
 TOP_SDC     := constraints/qdec_top_func.sdc
 TOP_CONFIG  := flow/qdec_top/config.mk
 TOP_FLOW    := $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
-               TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS)
+               TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_FINAL=$(CURDIR)/$(TILE_FINAL)
 
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl \
                          flow/scripts/top_tiles.tcl flow/scripts/scan_replace.tcl \
                          flow/scripts/top_pdn.tcl
 TOP_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
-                         flow/scripts/save_picture.tcl
+                         flow/scripts/save_picture.tcl flow/scripts/layer_rc.tcl
 TILE_VIEW_FILES       := $(TILE_VIEWS)/qdec_tile.lef $(TILE_VIEWS)/qdec_tile_ss.lib
 
 .PHONY: synth-top floorplan-top place-top
@@ -209,6 +270,68 @@ $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb &: $(TOP_STAMPS)/place.sum
 	$(call picture,$(TOP_PLACED),$(TOP_BUILD)/qdec_top_placed.png,$(TILE_VIEWS)/qdec_tile.lef)
 
 # ----------------------------------------------------------------------------
+# Top: clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/qdec_top/base
+TOP_LOGS    := $(TOP_BUILD)/logs/asap7/qdec_top/base
+TOP_FINAL   := $(TOP_BUILD)/final
+
+# Both corners from the clock tree on, the tile by its view of each
+TOP_SLOW_BLOCKS := $(TILE_VIEWS)/qdec_tile_ss.lib
+TOP_FAST_BLOCKS := $(TILE_VIEWS)/qdec_tile_ff.lib
+TOP_LATE_FLOW   := $(TOP_FLOW) CORNERS='slow fast' \
+                   SLOW_LIB_FILES='$(SLOW_LIBS) $(TOP_SLOW_BLOCKS)' FAST_LIB_FILES='$(FAST_LIBS) $(TOP_FAST_BLOCKS)'
+
+TOP_CTS_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/top_clock.tcl flow/scripts/post_cts_repair.tcl
+
+TOP_REPORT_CLOCKS := core_clk hclk
+TOP_REPORT_PINS   := u_tile*/clk
+
+.PHONY: cts-top grt-top route-top final-top
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_FINAL)/qdec_top.gds
+
+$(TOP_STAMPS)/cts.sum: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_CTS_SCRIPTS) $(TOP_SLOW_BLOCKS) $(TOP_FAST_BLOCKS),$(LAYOUT_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(TOP_LATE_FLOW) do-cts
+	$(call stage_report,TOP,4_cts,placement,4_*)
+
+$(TOP_STAMPS)/grt.sum: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
+	$(TOP_LATE_FLOW) do-5_1_grt
+	$(call stage_report,TOP,5_1_grt,global_routing,5_1_*)
+
+$(TOP_STAMPS)/route.sum: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sum
+	$(TOP_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_STAMPS)/final.sum: $(TOP_RESULTS)/5_route.odb $(TILE_FINAL)/qdec_tile.gds FORCE
+	$(call stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) \
+	  $(TILE_FINAL)/qdec_tile.gds,$(SLOW_LIBS) $(FAST_LIBS))
+
+# Fill, extraction, and the GDS with the tile's own merged in
+$(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.def $(TOP_FINAL)/qdec_top.v &: $(TOP_STAMPS)/final.sum
+	$(TOP_LATE_FLOW) do-finish
+	$(TOP_LATE_FLOW) do-gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/qdec_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/qdec_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/qdec_top.gds
+	$(call stage_report,TOP,6_final,$(TOP_RESULTS)/6_final.spef,5_2_* 5_3_* 6_*,routed)
+	$(call picture,$(TOP_FINAL)/qdec_top.def,$(TOP_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -220,17 +343,37 @@ define picture
 endef
 
 # ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# $(call stage_report,LEVEL,STAGE,PARASITICS,LOG_PATTERNS,ROUTED)
+# Setup, hold, clock latency and skew, cells, run time, overflow and router
+# violations, at SS and at FF, into build/LEVEL/stages/STAGE_CORNER.txt. The
+# committed SDC is read as sign-off reads it, in the functional mode.
+define stage_report
+	@mkdir -p $($(1)_BUILD)/stages
+	$(foreach corner,ss ff, \
+	REPORT_CORNER=$(corner) REPORT_DB=$($(1)_RESULTS)/$(2).odb REPORT_SDC=$($(1)_SDC) \
+	REPORT_LIBS='$(if $(filter ss,$(corner)),$(SLOW_LIBS) $($(1)_SLOW_BLOCKS),$(FAST_LIBS) $($(1)_FAST_BLOCKS))' \
+	REPORT_PARASITICS=$(3) REPORT_RC=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	REPORT_CLOCKS='$($(1)_REPORT_CLOCKS)' $(if $($(1)_REPORT_PINS),REPORT_CLOCK_PINS='$($(1)_REPORT_PINS)') \
+	REPORT_LOGS='$(addprefix $($(1)_LOGS)/,$(addsuffix .log,$(4)))' $(if $(5),REPORT_DRC=$($(1)_REPORTS)/5_route_drc.rpt) \
+	REPORT_SUMMARY=$($(1)_BUILD)/stages/$(2)_$(corner).txt \
+	$(LAYOUT_SCRIPT) flow/scripts/stage_report.tcl > $($(1)_BUILD)/stages/$(2)_$(corner).log 2>&1 &&) true
+endef
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
 .PHONY: clean-tile clean-top
 
 clean-tile:
-	rm -rf $(addprefix $(TILE_BUILD)/,stamps synth results logs objects reports views) \
+	rm -rf $(addprefix $(TILE_BUILD)/,stamps synth results logs objects reports views stages final) \
 	       $(TILE_BUILD)/qdec_tile_placed.* $(TILE_BUILD)/place_*
 
 clean-top:
-	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports) \
+	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports stages final) \
 	       $(TOP_BUILD)/qdec_top_placed.* $(TOP_BUILD)/place_*
 
 # ----------------------------------------------------------------------------
@@ -254,7 +397,7 @@ SIGNOFF        ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 LEVEL_LEFS     := $(TECH_LEF) $(CELL_LEFS)
 
-.PHONY: function-tile function-top early-tile early-top check-floorplan check-placed ci
+.PHONY: function-tile function-top early-tile early-top check-floorplan check-placed check-routed ci
 
 function-tile:
 	$(SIGNOFF) run signoff/qdec_tile.toml --only $(FUNCTION_CHECKS)
@@ -277,7 +420,15 @@ check-placed: $(TILE_PLACED) $(TOP_PLACED)
 	python3 scripts/check_placed_timing.py qdec_top $(TOP_BUILD)/place_timing.txt signoff/pending
 
 # Landing checks, in the order of their cost
-ci: model function-tile function-top place-tile views-tile place-top check-floorplan check-placed early-tile early-top
+check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
+	python3 scripts/check_stage.py --level qdec_tile --stage 6_final --reports $(TILE_BUILD)/stages \
+	  --pending signoff/pending --routed --utilization-max 68
+	python3 scripts/check_stage.py --level qdec_top --stage 6_final --reports $(TOP_BUILD)/stages \
+	  --pending signoff/pending --routed
+
+# Landing checks, cheapest first
+ci: model final-tile views-tile final-top check-floorplan check-placed check-routed \
+    check-scan-tile check-scan-top check-reset-x early-tile early-top function-tile function-top
 
 # Scan shift and four-state reset checks
 include tools/dft.mk

@@ -41,8 +41,10 @@ export PRE_FLOORPLAN_TCL             = $(FLOW_DIR)/scripts/tile_outline.tcl
 export FOOTPRINT_TCL                 = $(FLOW_DIR)/scripts/tile_pins.tcl
 export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scripts/scan_replace.tcl
 
+# Taps, the clock tree and repair grew the first routed tile by 6.5% over
+# its synthesized area with scan flops, to 69%; 7% brings it to 68%.
 export TILE_UTILIZATION              = 0.68
-export TILE_PLACED_GROWTH            = 1.05
+export TILE_PLACED_GROWTH            = 1.07
 
 # M5 supply pairs, shared by the grid and the pin slots. The offset is the
 # centre line of the first strap of a pair.
@@ -67,3 +69,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_IN_PORTS                 = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_OUT_PORTS                = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE         = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+export PRE_CTS_TCL                   = $(FLOW_DIR)/scripts/tile_clock.tcl
+export CLOCK_TREE_CELLS              = */BUFx12_ASAP7_75t_L
+
+# The tile's skew budget is 60 ps; the tree keeps 20 of it for routing
+export CTS_ARGS                      = -max_skew 40
+
+# Port delays need the built tree, so repair waits for the constraints to
+# be read again
+export SKIP_CTS_REPAIR_TIMING        = 1
+export POST_CTS_TCL                  = $(FLOW_DIR)/scripts/post_cts_repair.tcl
+export POST_CTS_SDC                  = $(PROJECT)/constraints/qdec_tile_func.sdc
+
+# Hold at the top reads a few ps worse than the tile alone
+export HOLD_SLACK_MARGIN             = 15
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS           = 1
+
+# Fill goes in after detailed routing, where decap cells can break spacing
+# to the wires, so the rows take plain fillers only
+export FILL_CELLS                    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                                       FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -75,3 +75,37 @@ export SCAN_OUT_PORTS                = scan_out[32] scan_out[33]
 export SCAN_OUT_BUFFER               = BUFx2_ASAP7_75t_L
 export SCAN_SYNC_FIRST               = *_sync.meta*
 export SCAN_LAST_CLOCK               = hclk
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE         = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+export PRE_CTS_TCL                   = $(FLOW_DIR)/scripts/top_clock.tcl
+export CLOCK_TREE_CELLS              = */BUFx12_ASAP7_75t_L
+export BRANCH_GATE_CELL              = ICGx3_ASAP7_75t_L
+
+# The tiles' clock pins carry their own insertion from the tile's timing
+# view, so the tree clocks the spine registers that much after the pins.
+# Skew across the block is 120 ps; the tile's own spread and routing take
+# the rest.
+export CTS_ARGS                      = -max_skew 50
+
+export SKIP_CTS_REPAIR_TIMING        = 1
+export POST_CTS_TCL                  = $(FLOW_DIR)/scripts/post_cts_repair.tcl
+export POST_CTS_SDC                  = $(PROJECT)/constraints/qdec_top_func.sdc
+
+export HOLD_SLACK_MARGIN             = 15
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS           = 1
+
+export FILL_CELLS                    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                                       FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# The tile's routed GDS goes into the block's
+export ADDITIONAL_GDS                = $(TILE_FINAL)/qdec_tile.gds

@@ -1,5 +1,5 @@
 # ============================================================================
-# save_picture.tcl : Picture of a placed layout
+# save_picture.tcl : Picture of a placed or routed layout
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {

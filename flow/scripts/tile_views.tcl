@@ -1,5 +1,5 @@
 # ============================================================================
-# tile_views.tcl : Timing view of the tile, one corner
+# tile_views.tcl : Timing view of the routed tile, one corner
 # ============================================================================
 
 # One corner a session: with several loaded, the fast view would get the
@@ -11,10 +11,13 @@ foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
 read_db $::env(LAYOUT_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(LAYOUT_RC)
+read_spef $::env(LAYOUT_SPEF)
 
-estimate_parasitics -placement
+# The clock tree is built, so the arcs carry its insertion delay, and port
+# delays count from the registers' mean latency
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name qdec_tile_${corner} -cell_name qdec_tile \
     $::env(VIEW_DIR)/qdec_tile_${corner}.lib

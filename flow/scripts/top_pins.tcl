@@ -29,6 +29,14 @@ set strap_width    $::env(TOP_M7_STRAP_WIDTH)
 set strap_spacing  $::env(TOP_M7_STRAP_SPACING)
 set strap_margin   0.2
 
+# M4 pins on the side edges reach 0.4 um in, past the first M5 strap pair,
+# whose via stacks land on every rail. A pin track within 0.048 um of a
+# rail breaks the M4 end-of-line keep-out to such a stack, so those tracks
+# stay free. Rails lie on the row boundaries.
+set rows_block   [ord::get_db_block]
+set ::row_height [expr {double([[[lindex [$rows_block getRows] 0] getBBox] dy]) / [$rows_block getDbUnitsPerMicron]}]
+set ::rail_keep  0.048
+
 # A pair covers its first strap's centre line less half a width, up to the
 # far edge of its second strap
 set ::keep_low  [expr {-$strap_width / 2 - $strap_margin}]
@@ -43,7 +51,7 @@ proc bus {name width {first 0}} {
 }
 
 proc free_tracks {layer low high} {
-    global tracks strap_offset strap_pitch keep_low keep_high
+    global tracks strap_offset strap_pitch keep_low keep_high row_height rail_keep
     lassign [dict get $tracks $layer] offset pitch
     set free {}
     set first [expr {int(ceil(($low - $offset) / $pitch))}]
@@ -52,6 +60,10 @@ proc free_tracks {layer low high} {
         if {$layer eq "M7"} {
             set phase [expr {fmod($at - $strap_offset + 100 * $strap_pitch, $strap_pitch)}]
             if {$phase > $strap_pitch + $keep_low || $phase < $keep_high} continue
+        }
+        if {$layer eq "M4"} {
+            set rail [expr {round($at / $row_height) * $row_height}]
+            if {abs($at - $rail) < $rail_keep} continue
         }
         lappend free $at
     }

@@ -25,12 +25,16 @@ for {set p 0} {$p < 8} {incr p} {
 # ----------------------------------------------------------------------------
 
 # Standard cells live in the spine alone. The channels between tiles are
-# narrower than a tap pitch and carry wires only, so their rows go.
+# narrower than a tap pitch and carry wires only, so their rows go. The
+# spine's outermost rows go too: cut back over the tiles, they would
+# remain only in the channels, and their rails there end on the tiles'
+# blockage, which the router counts as shorts.
+set halo    $::env(MACRO_ROWS_HALO_Y)
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set low [expr {double([$box yMin]) / $units}]
-    if {$low < $::spine_low - 0.001 || $low >= $::spine_high - 0.001} {
+    if {$low < $::spine_low + $halo - 0.001 || $low >= $::spine_high - $halo - 0.001} {
         odb::dbRow_destroy $row
         incr removed
     }
