@@ -31,7 +31,8 @@ proc is_scan {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
 
-# The register that reads a flop's output, through buffers and inverters
+# The register that reads a flop's output, through buffers, inverters and
+# the gate of a synchronous set
 proc reading_register {inst} {
     set net [[$inst findITerm QN] getNet]
     for {set depth 0} {$depth < 3} {incr depth} {
@@ -43,7 +44,7 @@ proc reading_register {inst} {
                 return $reader
             }
             set cell [[$reader getMaster] getName]
-            if {[regexp {^(INV|BUF)} $cell]} {
+            if {[regexp {^(INV|BUF|N?AND2|N?OR2)} $cell]} {
                 set next [[$reader findITerm Y] getNet]
             }
         }
