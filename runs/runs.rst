@@ -11,8 +11,10 @@ Cumnock-QDEC runs
 
 Each run that reached a layout stage is listed below, newest last. Slack is
 at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps setup
-uncertainty, hold at the same corner with 8 ps, on ideal clocks at
-placement. Overflow is from a trial global route on the placed database.
+uncertainty. Hold is at the same corner with 8 ps at placement, on ideal
+clocks, and at the fast corner (FF) after the clock tree. Overflow is from
+a trial global route at placement and from the flow's global route after
+the tree.
 The DRC column is the router's count, which exists only after detailed
 routing. Records of the runs that decided something are in the files named
 in the last column.
@@ -24,3 +26,12 @@ in the last column.
    2, (working), top, placement, +33.6, 0, +34.8, 0, \-, \-, first_placement.rst
    3, eb0886f, tile, placement, +63.0, 0, +15.5, not run, \-, "3,781 (66.2%)", first_placement.rst
    4, eb0886f, top, placement, +49.0, 0, +34.2, not run, \-, \-, first_placement.rst
+   5, (working), tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69%)", first_route.rst
+   6, (working), top, routed, +5.5, 0, +13.7, 0, 0, \-, first_route.rst
+   7, (working), top, placement, -68.7, -274.7, +40.5, not run, \-, \-, first_route.rst
+   8, (working), tile, routed, +91.3, 0, +11.0, 0, 0, "3,947 (68%)", first_route.rst
+   9, (working), top, routed, -4.8, -7.5, +14.4, 0, not read, \-, first_route.rst
+   10, (working), top, routed, +7.6, 0, +10.4, 0, 77, \-, first_route.rst
+   11, 9efde10, tile, routed, +75.6, 0, +12.1, 0, 0, "3,941 (65%)", first_route.rst
+   12, 9efde10, top, routed, +26.3, 0, +12.8, 0, 0, "51,618 (84% with tiles)", first_route.rst
+   13, b3ea432, top, routed, +15.0, 0, +11.9, 0, 0, "84% with tiles", first_route.rst
