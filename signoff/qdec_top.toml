@@ -56,6 +56,51 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "zero-wait AHB-Lite slave that always answers OKAY (interface section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "haddr[12]", "haddr[13]", "haddr[14]",
+          "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]",
+          "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]",
+          "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]",
+          "haddr[30]", "haddr[31]", "hburst", "hprot", "hmastlock",
+          "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]",
+          "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]",
+          "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+          "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+          "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]",
+          "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]",
+          "syn_data[60]", "syn_data[61]", "syn_data[62]", "syn_data[63]"]
+reason = "ignored by the interface: address bits outside the register map, burst, protection and lock attributes, the sequential bit of htrans, write data above the registers' fields, and the syndrome beat's spare bits"
+
+# Clock-domain crossings of the register block
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cdc.config_req", "u_reg_cdc.config_ack", "u_reg_cdc.status_req", "u_reg_cdc.status_ack", "u_reg_cdc.config_valid"]
+reason = "four-phase request and acknowledge levels and the core's configuration-valid level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.hold_enable", "u_reg_cdc.hold_enable_update", "u_reg_cdc.hold_flush", "u_reg_cdc.hold_clear"]
+reason = "configuration word held unchanged while the request is high; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.snapshot_*"]
+reason = "status snapshot held unchanged while its request is high; the fabric side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_regs.phase_valid"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the last flop of spine chain 33 drives its scan output, which only the shift mode reads"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
