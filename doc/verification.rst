@@ -69,8 +69,14 @@ except where a run paces them.
    ``traffic``     traffic     Random gaps between and within rounds, random ``corr_ready``,
                                and ``corr_ready`` low for 3,200 cycles. Nothing lost or
                                reordered.
-   ``single``      single      Rounds back to back. Every single data error is corrected with
-                               no logical error.
+   ``single``      single,     Rounds back to back. Every single data error is corrected with
+                   sweep       no logical error. Then, after a core reset, the sweep, the same
+                               on every patch: as far as the decoding rule allows, each node
+                               of both meshes is claimed from every linked node, is the winner
+                               of touches with another region and with targets from layers 0
+                               to 3 and the partner of touches between regions, and both
+                               tokens cross every link in each direction. Every single data
+                               error is sent. No logical error.
    ``corner``      corner      Weight-2 corner, three-root layouts and misreads.
    ``overload``    overload,   Every round back to back, which must stall ``syn_ready`` and
                    traffic     lose nothing. The traffic case then follows at the normal rate
@@ -80,10 +86,13 @@ except where a run paces them.
                                beat of another patch, by a last beat of another patch and by a
                                round of its own patch, and a round for a disabled patch.
                                ``MALFORMED`` and ``DROPPED`` counts, expected stream unchanged.
-   ``ahb``         short       ``ID``, reset values, ignored address bits, narrow transfers,
-                               unmapped addresses, read-only registers, back-to-back transfers
+   ``ahb``         short,      ``ID``, reset values, ignored address bits, narrow transfers,
+                   traffic     unmapped addresses, read-only registers, back-to-back transfers
                                with reads right after writes, ``IDLE`` and ``BUSY`` transfers,
-                               counters and ``CLEAR``.
+                               counters and ``CLEAR``. After a core reset, ``corr_ready`` held
+                               low on the traffic case: ``TILE_BUSY`` reads 1 for each patch
+                               given W + 2 rounds and 0 for each given W - 1, then 1 for all,
+                               and 0 for all once the case has drained.
    ``reset_core``  traffic,    Core reset of 4 cycles in mid-traffic: messages before it match
                    short       the model, AHB transfers continue and ``CTRL`` keeps its value,
                                a ``CTRL`` write and a syndrome beat in the first cycle after

@@ -4,18 +4,20 @@
 # ===========================================================================
 
 import argparse
+import copy
 import filecmp
+import heapq
 import random
 import sys
 import tempfile
 import time
-from collections import deque
+from collections import defaultdict, deque
 from pathlib import Path
 
 from check_regions import layout_copies
-from qdec_model import (DISTANCE, KIND_END, KIND_FLUSH, KIND_MESSAGE, KIND_ROUND, PATCHES,
-                        Mesh, format_messages, format_offer, format_word, parity, run_patch,
-                        window_from_package)
+from qdec_model import (DISTANCE, KIND_END, KIND_FLUSH, KIND_MESSAGE, KIND_ROUND, MINUS_U,
+                        PATCHES, PLUS_U, PLUS_V, Mesh, MeshWindow, format_messages, format_offer,
+                        format_word, parity, run_patch, window_from_package)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -108,17 +110,17 @@ def random_stream(generator, rounds, data_rate, misread_rate):
 # Cases
 # ---------------------------------------------------------------------------
 
-def case_workload():
+def case_workload(window):
     generator = random.Random(1)
     return [random_stream(generator, 24, 0.03, 0.03) for _ in range(PATCHES)]
 
 
-def case_traffic():
+def case_traffic(window):
     generator = random.Random(2)
     return [random_stream(generator, 16, 0.01, 0.01) for _ in range(PATCHES)]
 
 
-def case_single():
+def case_single(window):
     streams = [PatchStream() for _ in range(PATCHES)]
     for index in range(MESH_X.qubit_count):
         stream = streams[index % PATCHES]
@@ -166,7 +168,7 @@ def layout_errors(mesh, orientation):
     return errors
 
 
-def case_corner():
+def case_corner(window):
     streams = [PatchStream() for _ in range(PATCHES)]
 
     # Weight-2 corner of the X mesh
@@ -195,7 +197,7 @@ def case_corner():
     return streams
 
 
-def case_overload():
+def case_overload(window):
     streams = []
     for _ in range(PATCHES):
         stream = PatchStream()
@@ -210,9 +212,291 @@ def case_overload():
     return streams
 
 
-def case_short():
+def case_short(window):
     generator = random.Random(3)
     return [random_stream(generator, 3, 0.02, 0.02) for _ in range(2)] + [None] * (PATCHES - 2)
+
+
+# ---------------------------------------------------------------------------
+# Sweep
+# ---------------------------------------------------------------------------
+#
+# A scenario is a few data errors and misreads in one mesh. Decoded alone,
+# it gives what it exercises and the last growth step at which it touches
+# (its reach). Scenarios are kept by rule or chosen for what they add, and
+# packed into rounds so far apart that each decodes as it did alone.
+
+SWEEP_LATE_LINKS = 3     # longest chain read late at its far end
+SWEEP_SPAN       = 5     # rounds apart beyond which growth never meets
+
+
+def distance(mesh, first, second):
+    (u_first, v_first), (u_second, v_second) = mesh.coords[first], mesh.coords[second]
+    return abs(u_first - u_second) + abs(v_first - v_second)
+
+
+def node_offset(mesh, node, du, dv):
+    u, v = mesh.coords[node]
+    return mesh.node_at.get((u + du, v + dv))
+
+
+def offsets(lowest, highest):
+    return [(du, dv) for du in range(-highest, highest + 1) for dv in range(-highest, highest + 1)
+            if lowest <= abs(du) + abs(dv) <= highest]
+
+
+def chain_between(mesh, start, end):
+    """Data qubits of a shortest chain between two nodes."""
+    previous = {start: None}
+    queue = deque([start])
+    while end not in previous:
+        node = queue.popleft()
+        for link in mesh.link[node]:
+            if link is not None and link[0] not in previous:
+                previous[link[0]] = (node, link[1])
+                queue.append(link[0])
+    chain = []
+    node = end
+    while previous[node] is not None:
+        node, qubit_crossed = previous[node]
+        chain.append(qubit_crossed)
+    return chain
+
+
+def chain_flips(chain):
+    flips = 0
+    for qubit_crossed in chain:
+        flips ^= bit(qubit_crossed)
+    return flips
+
+
+class Scenario:
+    """Data errors of its first round and misreads of one mesh."""
+
+    def __init__(self, mesh, flips=0, misreads=(), kept=False, real=False):
+        self.mesh = mesh
+        self.kept = kept
+        self.real = real
+        self.flips = flips
+        self.misreads = list(misreads) or [0]
+        self.events = [mesh.syndrome(flips) ^ self.misreads[0]]
+        for before, now in zip(self.misreads, self.misreads[1:] + [0]):
+            self.events.append(before ^ now)
+        self.reach = 0
+        self.items = set()
+
+    def event_nodes(self):
+        return [(offset, node) for offset, events in enumerate(self.events)
+                for node in range(self.mesh.size) if events >> node & 1]
+
+
+class Trace:
+    """What an isolated decode claims, touches and walks, as a set of items."""
+
+    def __init__(self, mesh):
+        self.mesh = mesh
+        self.items = set()
+        self.claims = []
+        self.touched = []
+
+    def direction(self, node, other):
+        return next(direction for direction, link in enumerate(self.mesh.link[node])
+                    if link is not None and link[0] == other)
+
+    def on_step(self, window, step, touched):
+        self.touched = touched
+
+    def on_claims(self, window, step, claims):
+        self.claims += [(step, position, source, window.octant[source]) for position, source in claims]
+
+    def on_resolution(self, window, resolution):
+        nodes = window.nodes
+        touch = resolution.touch
+        for step, position, source, octant in self.claims:
+            node, layer = position % nodes, position // nodes
+            if source % nodes == node:
+                self.items.add(("claim in time", node, layer))
+                continue
+            direction = self.direction(node, source % nodes)
+            if step <= 2:
+                self.items.add(("claim", node, direction, step))
+            if step < touch.step:
+                other_sign = octant[1] if direction in (MINUS_U, PLUS_U) else octant[0]
+                self.items.add(("claim sign", node, direction, other_sign))
+        self.claims = []
+        for position in self.touched:
+            self.items.add(("touched", position % nodes, position // nodes))
+
+        # A target ends the second token's path where it starts
+        kind, other, direction, _ = touch.partner
+        layer = touch.position // nodes
+        if kind == "boundary":
+            self.items.add(("winner", touch.winner, layer, kind))
+        elif other >= nodes and len(resolution.second_path) == 1:
+            self.items.add(("winner target", touch.winner, layer))
+            self.items.add(("partner target", other % nodes, other // nodes))
+        else:
+            self.items.add(("winner", touch.winner, layer, direction))
+            self.items.add(("partner", other % nodes, other // nodes))
+        for token, path in enumerate((resolution.first_path, resolution.second_path or [])):
+            for here, there in zip(path, path[1:]):
+                if here % nodes == there % nodes:
+                    self.items.add(("hop in time", token, here % nodes))
+                else:
+                    self.items.add(("hop", token, here % nodes, self.direction(here % nodes, there % nodes)))
+
+
+def exercise(scenario, template):
+    """Decode a scenario alone; its data errors become the decoder's correction."""
+    window = copy.copy(template)
+    window.events = [False] * window.positions
+    window.correction = 0
+    trace = Trace(scenario.mesh)
+    for events in scenario.events + [0] * (window.window - 1):
+        window.slide(events)
+        for resolution in window.decode(trace):
+            scenario.reach = max(scenario.reach, resolution.touch.step)
+    scenario.items = trace.items
+    if not scenario.real:
+        assert scenario.mesh.syndrome(window.correction) == scenario.mesh.syndrome(scenario.flips)
+        scenario.flips = window.correction
+
+
+def sweep_candidates(mesh):
+    candidates = []
+    nodes = range(mesh.size)
+
+    # One root at every node
+    for node in nodes:
+        candidates.append(Scenario(mesh, chain_flips(chain_to_boundary(mesh, node, set())), kept=True))
+
+    # Adjacent roots and a third two links off at -u, one step late for the record
+    for node in nodes:
+        partner = node_offset(mesh, node, 0, 1)
+        third = node_offset(mesh, node, -2, 0)
+        if partner is not None and third is not None:
+            flips = 0
+            for root in (node, partner, third):
+                flips ^= chain_flips(chain_to_boundary(mesh, root, set()))
+            candidates.append(Scenario(mesh, flips, kept=True))
+
+    # A root on a boundary node and another two links off, likewise
+    for node in nodes:
+        for other in nodes:
+            if mesh.boundary[node] and not mesh.boundary[other] and distance(mesh, node, other) == 2:
+                candidates.append(Scenario(mesh, chain_flips(chain_between(mesh, node, other)), kept=True))
+
+    # Pairs of roots 2 to 4 links apart
+    for du, dv in offsets(2, 4):
+        for node in nodes:
+            other = node_offset(mesh, node, du, dv)
+            if other is not None and other > node:
+                candidates.append(Scenario(mesh, chain_flips(chain_between(mesh, node, other))))
+
+    # Misread for 1 to 4 rounds
+    for rounds in (1, 2, 3, 4):
+        for node in nodes:
+            candidates.append(Scenario(mesh, misreads=[bit(node)] * rounds))
+
+    # A chain whose far end is read a round late, or two for one link
+    for du, dv in offsets(1, SWEEP_LATE_LINKS):
+        for node in nodes:
+            other = node_offset(mesh, node, du, dv)
+            if other is None:
+                continue
+            flips = chain_flips(chain_between(mesh, node, other))
+            candidates.append(Scenario(mesh, flips, [bit(other)]))
+            if abs(du) + abs(dv) == 1:
+                candidates.append(Scenario(mesh, flips, [bit(other)] * 2))
+    return candidates
+
+
+def sweep_select(mesh, window):
+    """Scenarios kept by rule, then the largest gain for the reach until nothing is new."""
+    template = MeshWindow(mesh, window)
+    chosen = []
+    seen = set()
+    heap = []
+    for index, scenario in enumerate(sweep_candidates(mesh)):
+        exercise(scenario, template)
+        if scenario.kept:
+            chosen.append(scenario)
+            seen |= scenario.items
+        else:
+            heap.append((-len(scenario.items) / (1 + scenario.reach), index, scenario))
+    heapq.heapify(heap)
+    while heap:
+        _, index, scenario = heapq.heappop(heap)
+        gain = len(scenario.items - seen) / (1 + scenario.reach)
+        if gain == 0:
+            continue
+        if heap and gain < -heap[0][0]:
+            heapq.heappush(heap, (-gain, index, scenario))
+            continue
+        chosen.append(scenario)
+        seen |= scenario.items
+
+    # Every single data error
+    for index in range(mesh.qubit_count):
+        scenario = Scenario(mesh, bit(index), kept=True, real=True)
+        exercise(scenario, template)
+        chosen.append(scenario)
+    return chosen
+
+
+def sweep_fits(placed, scenario, start):
+    # Growth to step s reaches a target g rounds newer within s - g + 1 links,
+    # and two regions meet at step s within 2s + 1 links
+    mesh = scenario.mesh
+    for offset, node in scenario.event_nodes():
+        here = start + offset
+        for there in range(here - SWEEP_SPAN, here + SWEEP_SPAN + 1):
+            for other, other_reach in placed.get(there, []):
+                gap = here - there
+                if gap == 0:
+                    needed = 2 * min(scenario.reach, other_reach) + 2
+                elif gap > 0:
+                    needed = other_reach - gap + 2
+                else:
+                    needed = scenario.reach + gap + 2
+                if distance(mesh, node, other) < needed:
+                    return False
+    return True
+
+
+def sweep_pack(scenarios):
+    """First round of each scenario, the longest reach placed first."""
+    placed = {}
+    starts = []
+    for scenario in sorted(scenarios, key=lambda scenario: -scenario.reach):
+        start = 0
+        while not sweep_fits(placed, scenario, start):
+            start += 1
+        for offset, node in scenario.event_nodes():
+            placed.setdefault(start + offset, []).append((node, scenario.reach))
+        starts.append((start, scenario))
+    return starts
+
+
+def case_sweep(window):
+    z_errors = defaultdict(int)
+    x_errors = defaultdict(int)
+    x_misread = defaultdict(int)
+    z_misread = defaultdict(int)
+    length = 0
+    for mesh, errors, misread in ((MESH_X, z_errors, x_misread), (MESH_Z, x_errors, z_misread)):
+        for start, scenario in sweep_pack(sweep_select(mesh, window)):
+            errors[start] ^= scenario.flips
+            for offset, nodes in enumerate(scenario.misreads):
+                misread[start + offset] ^= nodes
+            length = max(length, start + len(scenario.events))
+
+    # The last round has no misread
+    stream = PatchStream()
+    for index in range(length + 1):
+        stream.add_round(x_errors[index], z_errors[index], x_misread[index], z_misread[index])
+    stream.add_flush()
+    return [stream] * PATCHES
 
 
 CASE_BUILDERS = {
@@ -222,6 +506,7 @@ CASE_BUILDERS = {
     "corner":   case_corner,
     "overload": case_overload,
     "short":    case_short,
+    "sweep":    case_sweep,
 }
 
 
@@ -275,6 +560,8 @@ def decode_case(name, streams, window):
         if not residual_is_clean(x_residual, z_residual):
             raise AssertionError(f"{name} patch {patch}: residual has a syndrome")
         result.logical_errors += logical_flips(x_residual, z_residual)
+        if name == "sweep" and logical_flips(x_residual, z_residual):
+            raise AssertionError(f"sweep patch {patch}: residual is a logical error")
 
         # Each single error is corrected by its own round's message
         if name == "single":
@@ -393,6 +680,7 @@ DESCRIPTIONS = {
     "corner":   "Weight-2 corner, A, B, C layouts and misreads",
     "overload": "Every stabilizer fires in every round",
     "short":    "Light random errors, for resets",
+    "sweep":    "Growth, touch and token sweep; every single data error",
 }
 
 
@@ -401,7 +689,7 @@ def write_cases(folder, window, report):
     table = []
     for name, builder in CASE_BUILDERS.items():
         started = time.time()
-        streams = builder()
+        streams = builder(window)
         result = decode_case(name, streams, window)
 
         case_folder = folder / name

@@ -39,6 +39,7 @@ module qdec_tb;
   // STATUS fields
   localparam int STATUS_CONFIG_LOADED = 8;
   localparam int STATUS_CORE_READY    = 9;
+  localparam int STATUS_TILE_BUSY     = 16;
 
   // AHB encodings
   localparam logic [1:0] TRANS_IDLE   = 2'b00;
@@ -1316,7 +1317,7 @@ module qdec_tb;
       expect_register(REG_FLUSH, 32'h0, '1, "FLUSH after the final flush");
       ahb_read(REG_STATUS, status);
       if (status[7:0] !== 8'h00 || status[STATUS_CONFIG_LOADED] !== 1'b1 ||
-          status[STATUS_CORE_READY] !== 1'b1 || status[23:16] !== 8'h00)
+          status[STATUS_CORE_READY] !== 1'b1 || status[STATUS_TILE_BUSY +: PATCHES] !== 8'h00)
         fail($sformatf("STATUS %h at the end of case %s", status, case_name));
       check_counters();
       ahb_read(REG_DECODE_MAX, value);
@@ -1555,6 +1556,40 @@ module qdec_tb;
     count_dropped   = '0;
     check_counters();
     expect_register(REG_STATUS, 32'h0000_0300, 32'h00FF_03FF, "STATUS after CLEAR");
+
+    // TILE_BUSY with corr_ready low: a patch given W + 2 rounds holds commits
+    // in its tile and staging slot, one given W - 1 rounds has none
+    core_reset_pulse(4);
+    wait_core_ready(2000.0);
+    load_case("traffic");
+    begin_case();
+    pace_mode  = PACE_BURST;
+    ready_mode = READY_LOW;
+    for (int p = 0; p < PATCHES; p++)
+      patch_limit[p] = (p % 2 == 1) ? WINDOW + 2 : WINDOW - 1;
+    drive_case();
+    check_tile_busy(8'hAA, "odd patches holding commits");
+    for (int p = 0; p < PATCHES; p++)
+      patch_limit[p] = WINDOW + 2;
+    drive_case();
+    check_tile_busy(8'hFF, "every patch holding commits");
+    for (int p = 0; p < PATCHES; p++)
+      patch_limit[p] = patch_entries[p];
+    ready_mode = READY_HIGH;
+    drive_case();
+    finish_case(1'b0);
+  endtask
+
+  // TILE_BUSY once the decode phases have ended
+  task automatic check_tile_busy(input logic [7:0] expected, input string what);
+    logic [31:0] status;
+    repeat (2 * DECODE_LIMIT) @(posedge core_clk);
+    progress();
+    ahb_read(REG_STATUS, status);
+    $display("NOTE STATUS %h with %s", status, what);
+    if (status[STATUS_TILE_BUSY +: PATCHES] !== expected)
+      fail($sformatf("TILE_BUSY reads %h with %s, expected %h",
+                     status[STATUS_TILE_BUSY +: PATCHES], what, expected));
   endtask
 
   task automatic test_reset_core();
@@ -1886,6 +1921,11 @@ module qdec_tb;
     wait (test_started);
     if (test_name == "single") begin
       run_case("single", PACE_BURST, 1'b1);
+
+      // The single case leaves raw bits set, so the sweep starts from a core reset
+      core_reset_pulse(4);
+      wait_core_ready(2000.0);
+      run_case("sweep", PACE_BURST, 1'b1);
       end_run();
     end
   end
