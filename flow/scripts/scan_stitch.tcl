@@ -88,15 +88,17 @@ foreach inst $scan_insts {
 
 # Registers of the last clock named close the last chain, so that the chain
 # crosses between clock trees once, from the deeper tree to the shallower.
+# Names are compared without escapes, since the database escapes the
+# brackets of bus bits and the timer does not.
 set last_units {}
 if {[info exists ::env(SCAN_LAST_CLOCK)]} {
     set last_names {}
     foreach cell [all_registers -clock $::env(SCAN_LAST_CLOCK) -cells] {
-        dict set last_names [get_full_name $cell] 1
+        dict set last_names [string map {\\ ""} [get_full_name $cell]] 1
     }
     set kept {}
     foreach unit $units {
-        if {[dict exists $last_names [[lindex $unit 0] getName]]} {
+        if {[dict exists $last_names [string map {\\ ""} [[lindex $unit 0] getName]]]} {
             lappend last_units $unit
         } else {
             lappend kept $unit
