@@ -17,8 +17,8 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
 
-# Results repeat exactly only at a fixed thread count. The recorded runs
-# used 8; at 4 the top placed 10.8 ps short.
+# Results repeat exactly only at a fixed thread count; the recorded runs
+# used 8.
 SYNTH_THREADS ?= 8
 LAYOUT_CORES  ?= 8
 
