@@ -35,3 +35,5 @@ in the last column.
    11, 9efde10, tile, routed, +75.6, 0, +12.1, 0, 0, "3,941 (65%)", first_route.rst
    12, 9efde10, top, routed, +26.3, 0, +12.8, 0, 0, "51,618 (84% with tiles)", first_route.rst
    13, b3ea432, top, routed, +15.0, 0, +11.9, 0, 0, "84% with tiles", first_route.rst
+   14, 2206c2b, top, placement, -10.8, -10.8, +36.8, not run, \-, \-, first_signoff.rst
+   15, 2206c2b, top, routed, +27.7, 0, +12.0, 0, 0, "84% with tiles", first_signoff.rst
