@@ -285,7 +285,8 @@ TOP_FAST_BLOCKS := $(TILE_VIEWS)/qdec_tile_ff.lib
 TOP_LATE_FLOW   := $(TOP_FLOW) CORNERS='slow fast' \
                    SLOW_LIB_FILES='$(SLOW_LIBS) $(TOP_SLOW_BLOCKS)' FAST_LIB_FILES='$(FAST_LIBS) $(TOP_FAST_BLOCKS)'
 
-TOP_CTS_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/top_clock.tcl flow/scripts/post_cts_repair.tcl
+TOP_CTS_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/top_clock.tcl flow/scripts/post_cts_repair.tcl \
+                   constraints/qdec_top_flow_shift.sdc
 
 TOP_REPORT_CLOCKS := core_clk hclk
 TOP_REPORT_PINS   := u_tile*/clk

@@ -23,17 +23,16 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Test mode off: both clock muxes pass the functional clocks, and the
-# session select is not read. The layout flow sets FLOW_SCAN_FREE and leaves
-# scan_mode and scan_en free, so that shift paths get hold repair.
+# Test mode off: both clock muxes pass the functional clocks, the shift
+# clock is stopped and the session select is not read. The layout flow sets
+# FLOW_SCAN_FREE and leaves the test inputs free, so that shift paths get
+# hold repair once the shift clock is added after the tree.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_clk]
 }
 set_case_analysis 0 [get_ports scan_session*]
-
-# The shift clock is stopped in this mode
-set_case_analysis 0 [get_ports scan_clk]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -94,7 +94,10 @@ export CTS_ARGS                      = -max_skew 50
 
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_DIR)/scripts/post_cts_repair.tcl
-export POST_CTS_SDC                  = $(PROJECT)/constraints/qdec_top_func.sdc
+# The shift clock joins after the tree, so that hold between the fabric
+# and core trees is repaired for shift as well
+export POST_CTS_SDC                  = $(PROJECT)/constraints/qdec_top_func.sdc \
+                                       $(PROJECT)/constraints/qdec_top_flow_shift.sdc
 
 export HOLD_SLACK_MARGIN             = 15
 

@@ -5,7 +5,9 @@
 # Port delays count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
-source $::env(POST_CTS_SDC)
+foreach constraints $::env(POST_CTS_SDC) {
+    source $constraints
+}
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
