@@ -183,7 +183,7 @@ view_libs     = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter ff,$(1)),$(FAS
 
 $(TILE_STAMPS)/views.sum: $(TILE_FINAL)/qdec_tile.def FORCE
 	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
-	  flow/scripts/tile_views.tcl flow/scripts/tile_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	  flow/scripts/block_views.tcl flow/scripts/tile_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
 	@mkdir -p $(TILE_VIEWS)
@@ -192,7 +192,7 @@ $(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
 	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef \
 	VIEW_SDC=$(TILE_VIEWS)/qdec_tile_views.sdc VIEW_CORNER=$(corner) \
 	VIEW_LIBS='$(call view_libs,$(corner))' VIEW_DIR=$(TILE_VIEWS) \
-	$(LAYOUT_SCRIPT) flow/scripts/tile_views.tcl > $(TILE_VIEWS)/$(corner).log 2>&1 &&) true
+	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $(TILE_VIEWS)/$(corner).log 2>&1 &&) true
 	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/tile_lef.tcl > $(TILE_VIEWS)/lef.log 2>&1
 
@@ -335,6 +335,59 @@ $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.def $(TOP_FINAL)/qdec_top.v &: $
 	$(call picture,$(TOP_FINAL)/qdec_top.def,$(TOP_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
 
 # ----------------------------------------------------------------------------
+# Top: views and the hand-off set
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS     := $(TOP_BUILD)/views
+HANDOFF_DIR   := build/handoff
+HANDOFF_STAMP := $(HANDOFF_DIR).sum
+
+.PHONY: views-top handoff
+
+views-top: $(TOP_VIEWS)/qdec_top.lef
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256
+
+# Abstract and timing views of the routed top, a session a corner, with the
+# tiles timed by their own view of the same corner
+$(TOP_STAMPS)/views.sum: $(TOP_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
+	  $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/qdec_tile_$(corner).lib) \
+	  flow/scripts/block_views.tcl flow/scripts/top_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
+	@mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/qdec_top_views.sdc
+	$(foreach corner,$(VIEW_CORNERS), \
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_SDC=$(TOP_VIEWS)/qdec_top_views.sdc VIEW_CORNER=$(corner) \
+	VIEW_LIBS='$(call view_libs,$(corner)) $(TILE_VIEWS)/qdec_tile_$(corner).lib' VIEW_DIR=$(TOP_VIEWS) \
+	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 &&) true
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
+
+# Files for chip integration. The extracted parasitics are renamed after
+# their level; everything else keeps its name.
+HANDOFF_COPIES := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
+                  $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/qdec_tile_$(corner).lib) \
+                  constraints/qdec_tile_func.sdc constraints/qdec_tile_shift.sdc \
+                  $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.v $(TOP_VIEWS)/qdec_top.lef \
+                  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/qdec_top_$(corner).lib) \
+                  constraints/qdec_top_func.sdc constraints/qdec_top_shift.sdc
+HANDOFF_NAMES  := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef
+
+$(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
+                  $(TOP_FINAL)/qdec_top.gds $(TOP_VIEWS)/qdec_top.lef FORCE
+	$(call stamp,$(HANDOFF_COPIES) $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,$(HANDOFF_NAMES))
+
+$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_tile.spef
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
+	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -376,7 +429,7 @@ clean-tile:
 	       $(TILE_BUILD)/qdec_tile_placed.* $(TILE_BUILD)/place_*
 
 clean-top:
-	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports stages final) \
+	rm -rf $(addprefix $(TOP_BUILD)/,stamps synth results logs objects reports views stages final) \
 	       $(TOP_BUILD)/qdec_top_placed.* $(TOP_BUILD)/place_*
 
 # ----------------------------------------------------------------------------

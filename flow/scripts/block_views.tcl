@@ -1,17 +1,20 @@
 # ============================================================================
-# tile_views.tcl : Timing view of the routed tile, one corner
+# block_views.tcl : Timing view of a routed block, one corner
 # ============================================================================
 
 # One corner a session: with several loaded, the fast view would get the
-# slow clock-to-output and hide hold misses at the top. The SDC has no
-# driving cells, which the model would count into every arc.
+# slow clock-to-output and hide hold misses at the next level. The SDC has
+# no driving cells, which the model would count into every arc.
 set corner $::env(VIEW_CORNER)
 
+# Cells first, then the views of any hardened blocks inside, of this corner
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
 read_db $::env(LAYOUT_DB)
 read_spef $::env(LAYOUT_SPEF)
+
+set cell [[ord::get_db_block] getName]
 
 # The clock tree is built, so the arcs carry its insertion delay, and port
 # delays count from the registers' mean latency
@@ -19,5 +22,5 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name qdec_tile_${corner} -cell_name qdec_tile \
-    $::env(VIEW_DIR)/qdec_tile_${corner}.lib
+write_timing_model -library_name ${cell}_${corner} -cell_name $cell \
+    $::env(VIEW_DIR)/${cell}_${corner}.lib

@@ -1,0 +1,194 @@
+.. ==========================================================================
+.. integration.rst : Cumnock-QDEC hand-off to chip integration
+.. ==========================================================================
+
+==============================
+Cumnock-QDEC integration notes
+==============================
+
+1 Hand-off set
+==============
+
+``make handoff`` gathers the views of the routed tile and the routed block
+into build/handoff, with a manifest of their SHA-256 sums that
+``sha256sum -c MANIFEST.sha256`` checks in that folder. A stage is redone
+only when the content of its inputs changes. The files are listed below.
+
+.. table:: Hand-off files
+
+   =========================  ==========================================  ==========================================
+   File                       Content                                     Made by
+   =========================  ==========================================  ==========================================
+   ``qdec_top.gds``           Block layout, the eight tiles merged in     Layout flow, stream-out of the top
+   ``qdec_top.lef``           Block abstract                              flow/scripts/top_lef.tcl
+   ``qdec_top.v``             Routed block netlist, tiles as instances    Layout flow, final netlist
+   ``qdec_top.spef``          Block parasitics, tiles excluded            Layout flow, extraction
+   ``qdec_top_ss.lib``        Block timing view, SS                       flow/scripts/block_views.tcl
+   ``qdec_top_tt.lib``        Block timing view, TT                       flow/scripts/block_views.tcl
+   ``qdec_top_ff.lib``        Block timing view, FF                       flow/scripts/block_views.tcl
+   ``qdec_top_func.sdc``      Block constraints, functional mode          Written by hand
+   ``qdec_top_shift.sdc``     Block constraints, scan shift mode          Written by hand
+   ``qdec_tile.gds``          Tile layout                                 Layout flow, stream-out of the tile
+   ``qdec_tile.lef``          Tile abstract, as the block uses it         flow/scripts/tile_lef.tcl
+   ``qdec_tile.v``            Routed tile netlist                         Layout flow, final netlist
+   ``qdec_tile.spef``         Tile parasitics                             Layout flow, extraction
+   ``qdec_tile_ss.lib``       Tile timing view, SS                        flow/scripts/block_views.tcl
+   ``qdec_tile_tt.lib``       Tile timing view, TT                        flow/scripts/block_views.tcl
+   ``qdec_tile_ff.lib``       Tile timing view, FF                        flow/scripts/block_views.tcl
+   ``qdec_tile_func.sdc``     Tile constraints, functional mode           Written by hand
+   ``qdec_tile_shift.sdc``    Tile constraints, scan shift mode           Written by hand
+   ``MANIFEST.sha256``        SHA-256 sum of every file above             ``make handoff``
+   =========================  ==========================================  ==========================================
+
+Each timing view is written in a session of its own corner, from the
+functional SDC without its driving cells, with the routed database and its
+SPEF, and the block's views time the tiles by the tile's view of the same
+corner. ``qdec_top.gds`` holds the tiles' layout as well. The tile's own
+files serve a flat timing or verification run of the block.
+
+Unless stated otherwise, figures in this document were measured on the
+layouts of run 11 (tile, commit 9efde10) and run 15 (block, commit
+2206c2b) of the run table, and on the views made from them.
+
+2 Outline and pins
+==================
+
+The block is 347.058 x 177.12 um. The tiles are 77.76 um square, in two
+rows of four at a column pitch of 89.76 um, with tiles 0 to 3 at y = 0 in
+R0 and tiles 4 to 7 at y = 99.36 um mirrored about the x axis, so that a
+spine of 21.6 um runs between them. The 332 signal pins lie on the die
+edges as listed below.
+
+.. table:: Pin edges
+
+   =====  =====  ==========================================================  ====================
+   Edge   Layer  Ports                                                       Span (um)
+   =====  =====  ==========================================================  ====================
+   West   M4     ``syn_*`` (70 pins)                                         y 78.78 to 98.22
+   East   M4     ``corr_*`` (70 pins)                                        y 78.78 to 98.22
+   North  M7     AHB-Lite, ``core_clk``, ``hclk``, ``scan_clk``,             x 158.35 to 188.75
+                 ``core_rst_n`` (119 pins)
+   South  M7     ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``,      x 36.88 to 310.16
+                 ``scan_session`` (73 pins)
+   =====  =====  ==========================================================  ====================
+
+On the south edge each tile column has its chains in a group of 16 pins
+below it (tiles p and p + 4 together), and the test controls and spine
+chains 32 and 33 sit at x 172.43 to 174.29 um. The pins are 0.4 um deep,
+on the block's M4 and M7 tracks (pitches 0.048 and 0.064 um from the
+platform's track offsets). Placed at an origin on a 0.192 um grid, the
+block keeps its pins on the chip's tracks. A trial route of all 332 pins
+to the edge of a larger die ended with no violation at an origin of
+(40.32, 40.32) um, and with no access to the 140 M4 pins at (40, 40) um.
+Only R0 was tried.
+
+The abstract blocks M1 to M7 over the whole block, with a window 0.1 um
+around each pin on its own layer. Wires of other nets that pass through a
+window stay blocked. M8 and M9 carry only the supply straps, which are the
+supply pins, and the chip may route between them. The abstract has no
+antenna figures.
+
+3 Supplies
+==========
+
+The block has one supply pair, VDD and VSS, at the kit's nominal 0.63 V
+(SS), 0.70 V (TT) and 0.77 V (FF). Bumps of 16 um alternate between VDD
+and VSS on a 50 um array of 7 columns and 4 rows, centred on the block,
+the first at (23.529, 13.56) um with VDD. Each bump column has a VDD strap
+1.8 um east of its centre line and a VSS strap 1.8 um west of it on M9.
+Each bump row has a VDD strap 1.8 um north and a VSS strap 1.8 um south of
+it on M8. All are 1.6 um wide and run the full length of the block. The
+chip joins the block only through bumps on these M9 straps. The power grid
+plan gives the joins from the bumps down to the tile straps.
+
+The drop budget is 1.8% for the block level and 0.6% within a tile
+(Cumnock-QDEC specification, section 8). With the block fed on its M9
+straps, sign-off measured 0.669% at the block and 0.022% in the tile on
+the functional workload (first whole sign-off runs, commit b3ea432).
+
+4 Clocks and modes
+==================
+
+The clocks are listed below with the modes that use them. The SDC files
+take every port budget from the mean clock arrival at the block's own
+registers, which the sign-off command's SDC helper computes, so the chip's
+timing session must source the same helper.
+
+.. table:: Clocks and modes
+
+   ============  ===========  ========================  =====================================
+   Clock         Period (ps)  Mode and SDC              Setting
+   ============  ===========  ========================  =====================================
+   ``core_clk``  833.333      func, ``*_func.sdc``      ``scan_mode`` = ``scan_en`` = 0
+   ``hclk``      2,500        func, ``*_func.sdc``      Asynchronous to ``core_clk``
+   ``scan_clk``  10,000       shift, ``*_shift.sdc``    ``scan_mode`` = ``scan_en`` = 1,
+                                                        ``scan_session`` static
+   ============  ===========  ========================  =====================================
+
+The timing views cover the functional mode only. Shift-mode timing at the
+chip needs the netlist, the SPEF and ``qdec_top_shift.sdc``. In the views
+the setup and hold checks at the inputs carry the block's derates of 0.95
+and 1.05, but the clock-to-output arcs and the insertion delays do not.
+With the same derates applied at the chip, the SS, TT and FF views agreed
+with flat timing of the same layout within 1.2 ps on all 525 port checks.
+
+Paths through the tiles are kept. The scan ports of the tile chains reach
+a tile pin through one buffer, with no spine register, and their arcs come
+from the tile's view. The views' insertion delays include the tiles' own,
+as the table below shows for the rising edge at 0 ps input transition,
+earliest and latest.
+
+.. table:: Insertion delay in the block views
+
+   ============  ============  ============  ============
+   Clock         SS (ps)       TT (ps)       FF (ps)
+   ============  ============  ============  ============
+   ``core_clk``  354.7, 402.2  262.3, 298.6  209.3, 241.8
+   ``hclk``      131.2, 146.9  99.2, 110.8   80.8, 90.4
+   ============  ============  ============  ============
+
+The latest ``core_clk`` arrival is at a register inside tile 4, the
+earliest at a spine register. The views have no arcs on the inputs that
+the interface ignores (``haddr[1:0]``, ``haddr[31:12]``, ``hwdata[31:8]``,
+``htrans[0]``, ``hburst``, ``hprot``, ``hmastlock``, ``syn_data[63:60]``),
+on the scan controls in this mode, or on the constant outputs
+``hreadyout`` and ``hresp``. Each view's area is the sum of its cells, each
+tile counted at its own view's 3,912 um2, not the outline.
+
+5 Neighbours
+============
+
+The clock budgets of the Cumnock-QDEC specification (section 7) allow
+650 ps from the block's ``core_clk`` pin to any register, with 120 ps of
+skew.
+The block's registers see ``core_clk`` 401.4 ps after its pin on average
+at SS, and ``hclk`` 170.0 ps after (stage report of run 15). Port budgets
+count from that mean arrival (Cumnock-QDEC interface, section 2), so the
+chip's registers on the far side of a port are expected at the same clock
+arrival. Minimum delays at every port are 0, so those registers must not
+be clocked earlier than that arrival by more than their own clock-to-output
+and wire.
+
+The share of each period that the SDC gives the neighbour, as external
+delay before an input or after an output, is listed below.
+
+.. table:: Neighbour's share of each port
+
+   ======================================  ==========  =========  ==========
+   Ports                                   Clock       Max (ps)   Min (ps)
+   ======================================  ==========  =========  ==========
+   Syndrome stream, ``syn_*``              core_clk    375        0
+   Correction stream, ``corr_*``           core_clk    415        0
+   AHB-Lite, ``hresetn``                   hclk        1,000      0
+   ``scan_in``, ``scan_out`` in func       core_clk    333        0
+   ``scan_in``, ``scan_out`` in shift      scan_clk    4,000      0
+   ======================================  ==========  =========  ==========
+
+Inputs are assumed driven by ``BUFx4_ASAP7_75t_R``. Outputs drive 5 fF,
+and the correction outputs 10 fF, since that stream crosses the die.
+``core_rst_n`` is asynchronous. Its paths are bounded to 833.333 ps from
+the pin with no hold check, and it must stay low for at least 4
+``core_clk`` cycles. ``hresetn`` must stay low for at least 2 ``hclk``
+cycles and be released with ``hclk`` (Cumnock-QDEC specification,
+section 5.3). ``scan_mode`` and
+``scan_session`` are static.
