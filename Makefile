@@ -450,7 +450,7 @@ cases:
 # ----------------------------------------------------------------------------
 
 SIGNOFF        ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LEVEL_LEFS     := $(TECH_LEF) $(CELL_LEFS)
 
 .PHONY: function-tile function-top early-tile early-top check-floorplan check-placed check-routed ci
@@ -483,8 +483,11 @@ check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
 	  --pending signoff/pending --routed
 
 # Landing checks, cheapest first
-ci: model final-tile views-tile final-top check-floorplan check-placed check-routed \
+ci: model final-tile views-tile final-top check-floorplan check-placed check-routed equiv-tile equiv-top \
     check-scan-tile check-scan-top check-reset-x early-tile early-top function-tile function-top
 
 # Scan shift and four-state reset checks
 include tools/dft.mk
+
+# Routed netlists against the RTL
+include tools/equiv.mk
