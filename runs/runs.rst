@@ -37,3 +37,5 @@ in the last column.
    13, b3ea432, top, routed, +15.0, 0, +11.9, 0, 0, "84% with tiles", first_route.rst
    14, 2206c2b, top, placement, -10.8, -10.8, +36.8, not run, \-, \-, first_signoff.rst
    15, 2206c2b, top, routed, +27.7, 0, +12.0, 0, 0, "84% with tiles", first_signoff.rst
+   16, 0d7a544, top, placement, +80.8, 0, +38.4, not run, \-, \-, shift_hold.rst
+   17, 0d7a544, top, routed, +18.3, 0, +14.0, 0, 0, "51,882 (84% with tiles)", shift_hold.rst
