@@ -39,3 +39,4 @@ in the last column.
    15, 2206c2b, top, routed, +27.7, 0, +12.0, 0, 0, "84% with tiles", first_signoff.rst
    16, 0d7a544, top, placement, +80.8, 0, +38.4, not run, \-, \-, shift_hold.rst
    17, 0d7a544, top, routed, +18.3, 0, +14.0, 0, 0, "51,882 (84% with tiles)", shift_hold.rst
+   18, (working), top, routed, +13.9, 0, +16.6, 0, 0, "51,838 (84% with tiles)", shift_hold.rst

@@ -62,9 +62,37 @@ listed below.
    Top cells, routed                   21,031          23,497
    ==================================  ==============  ==============
 
-The price is about 2,500 cells, most of them hold buffers on the crossing
-paths, which toggle only when a configuration word or a status snapshot
-crosses. Balancing the fabric tree to the core tree's latency would need
-far fewer cells, and was not tried. The placement also changed, because
-the flow no longer holds ``scan_clk`` at 0, and its one setup miss went
-away.
+The price is about 2,500 cells. The placement also changed, because the
+flow no longer holds ``scan_clk`` at 0, and its one setup miss went away.
+
+4 Balanced fabric tree
+======================
+
+Run 18 tried to remove the cause instead. After the tree, a chain of
+buffers (``BUFx2_ASAP7_75t_R``) at the fabric clock mux's output delayed
+the fabric tree until its mean latency at SS matched the core tree's.
+Ten buffers closed the gap from 237.8 ps to 9.2 ps, and the fabric tree
+then reached its registers at 402 to 404 ps against 374 to 403 ps for the
+core tree. The hold repair changed little, as the figures below show.
+
+.. table:: Hold repair with and without the balanced fabric tree
+
+   ======================================  ==========  ==========
+   Figure                                  Run 17      Run 18
+   ======================================  ==========  ==========
+   Hold endpoints after the tree           854         881
+   Hold buffers after the tree             1,410       1,306
+   Endpoints within margin, global route   495         564
+   Hold buffers at global route            4,032       4,010
+   Top cells, routed                       23,497      23,386
+   ======================================  ==========  ==========
+
+Most buffers therefore do not come from the fabric-to-core paths. At
+global route the worst hold slack at FF was only -1.0 ps, and the
+repair works to the 15 ps margin (HOLD_SLACK_MARGIN) on about 500
+endpoints, many of them tile outputs into the staging slots. It reached
+its buffer limit (RSZ-0508) with slack above 0 and the margin not met
+everywhere. Run 18 was not kept, since it saved about 100 cells for ten
+buffers in the fabric clock path and 230 ps more ``hclk`` latency. The
+margin at global route is the next thing to look at, and was not changed,
+because the top's sign-off hold at FF is +14 to +16 ps with it.
