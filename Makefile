@@ -489,9 +489,45 @@ check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
 	python3 scripts/check_stage.py --level qdec_top --stage 6_final --reports $(TOP_BUILD)/stages \
 	  --pending signoff/pending --routed
 
+# ----------------------------------------------------------------------------
+# Flat timing and clock targets
+# ----------------------------------------------------------------------------
+
+CLOCKS_BUILD   := build/clocks
+FLAT_THREADS   ?= 1
+FLAT_SESSIONS  := func shift0 shift1 shift2 shift3
+FLAT_SUMMARIES := $(foreach corner,ss ff,$(foreach session,$(FLAT_SESSIONS),$(CLOCKS_BUILD)/flat_$(corner)_$(session).txt))
+CLOCK_LEFS     := $(LEVEL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/qdec_tile.lef
+
+# $(call flat_part,CORNER_SESSION,INDEX) and the mode of a session
+flat_part = $(word $(2),$(subst _, ,$(1)))
+flat_mode = $(if $(filter func,$(call flat_part,$(1),2)),func,shift)
+
+.PHONY: check-clocks
+
+# One corner and one mode a session, the tiles by their routed netlist and
+# parasitics; make -j 4 runs four sessions side by side
+$(CLOCKS_BUILD)/flat_%.txt: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds flow/scripts/flat_timing.tcl \
+                            constraints/qdec_top_func.sdc constraints/qdec_top_shift.sdc
+	@mkdir -p $(@D)
+	FLAT_CORNER=$(call flat_part,$*,1) FLAT_MODE=$(call flat_mode,$*) \
+	FLAT_CLOCK=$(if $(filter func,$(call flat_mode,$*)),core_clk,scan_clk) \
+	SCAN_SESSION=$(patsubst shift%,%,$(filter shift%,$(call flat_part,$*,2))) \
+	FLAT_SDC=constraints/qdec_top_$(call flat_mode,$*).sdc \
+	FLAT_LIBS='$(call view_libs,$(call flat_part,$*,1))' \
+	FLAT_TOP=qdec_top FLAT_TOP_NETLIST=$(TOP_FINAL)/qdec_top.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_TILE=qdec_tile FLAT_TILE_NETLIST=$(TILE_FINAL)/qdec_tile.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	FLAT_TILE_CLOCK=clk FLAT_CLOCK_GATES='ICG*' FLAT_GATE_CLOCK_PIN=CLK FLAT_SUMMARY=$@ \
+	sta -threads $(FLAT_THREADS) -no_splash -exit flow/scripts/flat_timing.tcl > $(basename $@).log 2>&1
+
+check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
+	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
+	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
+
 # Landing checks, cheapest first
 ci: model final-tile views-tile final-top check-floorplan check-placed check-routed equiv-tile equiv-top \
     check-scan-tile check-scan-top check-reset-x early-tile early-top function-tile function-top
+	$(MAKE) -j4 check-clocks
 
 # Scan shift and four-state reset checks
 include tools/dft.mk
