@@ -524,6 +524,18 @@ check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
 	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
 	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
 
+# Whole sign-off of both levels, tile first, then the project's own checks.
+# Not part of CI; SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+
+signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-reset-x equiv-tile equiv-top
+	$(SIGNOFF) run signoff/qdec_tile.toml $(SIGNOFF_ARGS); tile=$$?; \
+	$(SIGNOFF) run signoff/qdec_top.toml $(SIGNOFF_ARGS); top=$$?; \
+	test $$tile -eq 0 && test $$top -eq 0
+	$(MAKE) -j4 check-clocks
+
 # Landing checks, cheapest first
 ci: model final-tile views-tile final-top check-floorplan check-placed check-routed equiv-tile equiv-top \
     check-scan-tile check-scan-top check-reset-x early-tile early-top function-tile function-top
