@@ -192,6 +192,12 @@ def case_corner(window):
     for stream in streams[1:5]:
         stream.add_quiet()
 
+    # Targets across links, a share a patch, once growth can no longer meet
+    # the rounds above
+    for stream, x_placed, z_placed in zip(streams, link_shares(MESH_X, window), link_shares(MESH_Z, window)):
+        stream.add_quiet(SWEEP_SPAN)
+        add_placed(stream, x_placed, z_placed)
+
     for stream in streams:
         stream.add_flush()
     return streams
@@ -284,6 +290,7 @@ class Scenario:
             self.events.append(before ^ now)
         self.reach = 0
         self.items = set()
+        self.links = set()
 
     def event_nodes(self):
         return [(offset, node) for offset, events in enumerate(self.events)
@@ -296,6 +303,7 @@ class Trace:
     def __init__(self, mesh):
         self.mesh = mesh
         self.items = set()
+        self.links = set()
         self.claims = []
         self.touched = []
 
@@ -323,6 +331,16 @@ class Trace:
             if step < touch.step:
                 other_sign = octant[1] if direction in (MINUS_U, PLUS_U) else octant[0]
                 self.items.add(("claim sign", node, direction, other_sign))
+
+        # A target on a linked node, and whether growth reached that node
+        # first over another link, so that a missed touch moves the chain
+        kind, other, direction, _ = touch.partner
+        if kind != "boundary" and other >= nodes and direction is not None:
+            layer = touch.position // nodes
+            sources = [source % nodes for _, position, source, _ in self.claims if position == other % nodes]
+            self.links.add(("link target", touch.winner, layer, direction))
+            if sources != [touch.winner]:
+                self.links.add(("link target bypass", touch.winner, layer))
         self.claims = []
         for position in self.touched:
             self.items.add(("touched", position % nodes, position // nodes))
@@ -357,6 +375,7 @@ def exercise(scenario, template):
         for resolution in window.decode(trace):
             scenario.reach = max(scenario.reach, resolution.touch.step)
     scenario.items = trace.items
+    scenario.links = trace.links
     if not scenario.real:
         assert scenario.mesh.syndrome(window.correction) == scenario.mesh.syndrome(scenario.flips)
         scenario.flips = window.correction
@@ -411,30 +430,38 @@ def sweep_candidates(mesh):
     return candidates
 
 
-def sweep_select(mesh, window):
-    """Scenarios kept by rule, then the largest gain for the reach until nothing is new."""
-    template = MeshWindow(mesh, window)
-    chosen = []
-    seen = set()
-    heap = []
-    for index, scenario in enumerate(sweep_candidates(mesh)):
-        exercise(scenario, template)
-        if scenario.kept:
-            chosen.append(scenario)
-            seen |= scenario.items
-        else:
-            heap.append((-len(scenario.items) / (1 + scenario.reach), index, scenario))
+def choose(chosen, seen, candidates, items):
+    """Add the candidate of the largest gain for the reach until nothing is new."""
+    heap = [(-len(items(scenario)) / (1 + scenario.reach), index, scenario)
+            for index, scenario in enumerate(candidates)]
     heapq.heapify(heap)
     while heap:
         _, index, scenario = heapq.heappop(heap)
-        gain = len(scenario.items - seen) / (1 + scenario.reach)
+        gain = len(items(scenario) - seen) / (1 + scenario.reach)
         if gain == 0:
             continue
         if heap and gain < -heap[0][0]:
             heapq.heappush(heap, (-gain, index, scenario))
             continue
         chosen.append(scenario)
-        seen |= scenario.items
+        seen |= items(scenario)
+    return chosen
+
+
+def sweep_select(mesh, window):
+    """Scenarios kept by rule, then the largest gain for the reach until nothing is new."""
+    template = MeshWindow(mesh, window)
+    chosen = []
+    seen = set()
+    others = []
+    for scenario in sweep_candidates(mesh):
+        exercise(scenario, template)
+        if scenario.kept:
+            chosen.append(scenario)
+            seen |= scenario.items
+        else:
+            others.append(scenario)
+    choose(chosen, seen, others, lambda scenario: scenario.items)
 
     # Every single data error
     for index in range(mesh.qubit_count):
@@ -478,25 +505,67 @@ def sweep_pack(scenarios):
     return starts
 
 
-def case_sweep(window):
+def add_placed(stream, x_placed, z_placed):
+    """Rounds of scenarios placed in each mesh; the last round has no misread."""
     z_errors = defaultdict(int)
     x_errors = defaultdict(int)
     x_misread = defaultdict(int)
     z_misread = defaultdict(int)
     length = 0
-    for mesh, errors, misread in ((MESH_X, z_errors, x_misread), (MESH_Z, x_errors, z_misread)):
-        for start, scenario in sweep_pack(sweep_select(mesh, window)):
+    for placed, errors, misread in ((x_placed, z_errors, x_misread), (z_placed, x_errors, z_misread)):
+        for start, scenario in placed:
             errors[start] ^= scenario.flips
             for offset, nodes in enumerate(scenario.misreads):
                 misread[start + offset] ^= nodes
             length = max(length, start + len(scenario.events))
-
-    # The last round has no misread
-    stream = PatchStream()
     for index in range(length + 1):
         stream.add_round(x_errors[index], z_errors[index], x_misread[index], z_misread[index])
+
+
+def case_sweep(window):
+    stream = PatchStream()
+    add_placed(stream, sweep_pack(sweep_select(MESH_X, window)), sweep_pack(sweep_select(MESH_Z, window)))
     stream.add_flush()
     return [stream] * PATCHES
+
+
+# ---------------------------------------------------------------------------
+# Targets across links
+# ---------------------------------------------------------------------------
+#
+# A root with a target on a node one or two links away, read one to four
+# rounds late, makes a winner resolve through a link to a target in an
+# upper layer. Each winner, layer and direction that this reaches is kept
+# once, and each winner and layer once more with the target's node reached
+# first over another link, so that a missed touch there gives another
+# chain. A winner reaches a target only towards +u or +v. The target's node
+# touches its newer layer at the same step, so it wins whenever its number
+# is lower.
+
+LINK_DISTANCE = 2     # links from the root to the target's node
+LINK_LAYERS   = 4     # highest target layer, where every region has touched
+
+
+def link_candidates(mesh, template):
+    candidates = []
+    for node in range(mesh.size):
+        for other in range(mesh.size):
+            if not 1 <= distance(mesh, node, other) <= LINK_DISTANCE:
+                continue
+            flips = chain_flips(chain_between(mesh, node, other))
+            for late in range(1, LINK_LAYERS + 1):
+                scenario = Scenario(mesh, flips, [bit(other)] * late)
+                exercise(scenario, template)
+                if scenario.links:
+                    candidates.append(scenario)
+    return candidates
+
+
+def link_shares(mesh, window):
+    """Chosen scenarios of a mesh, dealt out to the patches and placed."""
+    candidates = link_candidates(mesh, MeshWindow(mesh, window))
+    chosen = choose([], set(), candidates, lambda scenario: scenario.links)
+    return [sweep_pack(chosen[patch::PATCHES]) for patch in range(PATCHES)]
 
 
 CASE_BUILDERS = {
@@ -620,11 +689,11 @@ The cases are listed below.
 
 .. table:: Cases
 
-   ==========  =======  ======  ======================================================
+   ==========  =======  ======  ==========================================================
    Case        Patches  Rounds  Content
-   ==========  =======  ======  ======================================================
+   ==========  =======  ======  ==========================================================
 {table}
-   ==========  =======  ======  ======================================================
+   ==========  =======  ======  ==========================================================
 
 Every patch's list ends with one flush, and the last round of every patch has
 no measurement error, so the residual of every patch has no syndrome.
@@ -677,7 +746,7 @@ DESCRIPTIONS = {
     "workload": "Dense random errors, about 15% detection events",
     "traffic":  "Moderate random errors, for timing and back-pressure",
     "single":   "Every single data error, each round then a quiet one",
-    "corner":   "Weight-2 corner, A, B, C layouts and misreads",
+    "corner":   "Weight-2 corner, A, B, C layouts, misreads, link targets",
     "overload": "Every stabilizer fires in every round",
     "short":    "Light random errors, for resets",
     "sweep":    "Growth, touch and token sweep; every single data error",
