@@ -313,4 +313,5 @@ in every session. Tile p's chain c is ``scan_in[4p+c]`` to
    =======  ==========
 
 The table is sized from measured shift power in the specification
-(section 8).
+(section 8). The measured power and drop of each session are given in
+the Cumnock-QDEC shift sessions document (section 1).

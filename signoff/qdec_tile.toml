@@ -5,10 +5,24 @@
 include = "signoff/qdec_tile.limits.toml"
 design  = "designs/qdec_tile.json"
 
+# Power run, the dense workload unless -D names another
+[vars]
+power_mode     = "func"
+power_workload = "test=workload"
+power_from     = "workload_start_ns"
+power_to       = "workload_end_ns"
+
 [files]
 synth = "build/tile/synth/qdec_tile.v"
 def   = "build/tile/final/qdec_tile.def"
 gds   = "build/tile/final/qdec_tile.gds"
+
+# Power and drop, averaged over the workload's window
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # Modes
 [[mode]]

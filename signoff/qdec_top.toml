@@ -2,14 +2,31 @@
 # qdec_top.toml : sign-off configuration of the block top level
 # ===========================================================================
 
-include = "signoff/qdec_top.limits.toml"
+include = ["signoff/qdec_top.limits.toml", "$power_file"]
 design  = "design.json"
 patience = 4
+
+# Power run, the dense workload unless -D names another. The power file holds
+# the bump feed points, and in a shift run the tiles' own shift power, both
+# written by scripts/bump_sources.py.
+[vars]
+power_mode     = "func"
+power_workload = "test=workload"
+power_from     = "workload_start_ns"
+power_to       = "workload_end_ns"
+power_file     = "signoff/qdec_top_bumps.toml"
 
 [files]
 synth = "build/top/synth/qdec_top.v"
 def   = "build/top/final/qdec_top.def"
 gds   = "build/top/final/qdec_top.gds"
+
+# Power and drop, averaged over the workload's window
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # Modes
 [[mode]]

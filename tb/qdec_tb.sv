@@ -1840,14 +1840,31 @@ module qdec_tb;
   endtask
 
   task automatic test_shift();
+    int held_session  = -1;
+    int fill_cycles   = 2500;
+    int window_cycles = 500;
+    int sessions;
+    int cycles;
+
+    // A held session shifts for a power window. The chains first fill with
+    // random data (the longest holds 2,433 flops), so that every flop toggles
+    // in the window as it would during a pattern load.
+    void'($value$plusargs("shift_session=%d", held_session));
+    void'($value$plusargs("shift_fill=%d", fill_cycles));
+    void'($value$plusargs("shift_window=%d", window_cycles));
+    sessions = (held_session < 0) ? 8 : 1;
+    cycles   = (held_session < 0) ? 16 : fill_cycles + window_cycles;
+
     scan_mode = 1'b1;
     wait_ns(20.0);
     scan_en = 1'b1;
     shift_checks_on = 1'b1;
-    for (int session = 0; session < 8; session++) begin
-      scan_session = 3'(session);
-      repeat (16) begin
+    for (int session = 0; session < sessions; session++) begin
+      scan_session = (held_session < 0) ? 3'(session) : 3'(held_session);
+      for (int i = 0; i < cycles; i++) begin
         @(posedge scan_clk);
+        if (held_session >= 0 && i == fill_cycles)
+          $display("FIGURE shift_start_ns %0d", longint'($realtime));
         #(0.25 * scan_period);
         scan_in    = {2'(random_below(4)), random_word()};
         syn_valid  = 1'(random_below(2));
@@ -1861,14 +1878,28 @@ module qdec_tb;
         hwrite     = 1'(random_below(2));
         hwdata     = random_word();
         check_quiet();
+        if (i % 256 == 255)
+          progress();
       end
       progress();
+    end
+    if (held_session >= 0) begin
+      @(posedge scan_clk);
+      $display("FIGURE shift_end_ns %0d", longint'($realtime));
     end
     shift_checks_on = 1'b0;
     source_idle();
     hsel    = 1'b0;
     htrans  = TRANS_IDLE;
     scan_en = 1'b0;
+
+    // A held session leaves random data in every register of its tiles and
+    // of the spine, which could send a message once scan_mode falls. The core
+    // reset is asserted first, so that the shift clock clears that state.
+    if (held_session >= 0) begin
+      core_rst_n = 1'b0;
+      repeat (16) @(posedge scan_clk);
+    end
     wait_ns(20.0);
     scan_mode = 1'b0;
     both_reset_pulse(random_fraction());
