@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/shiftpower}
 BUMPS=${BUMPS:-build/top/reports/asap7/qdec_top/base/bumps.txt}
-SESSIONS="0 1 2 3"
+SESSIONS="0 1 2"
 
 # Shift runs hold one session for a window of random shift data. The core
 # clock runs at the shift period, as on a tester, so that a stopped tile's
