@@ -113,10 +113,10 @@ reason = "status snapshot held unchanged while its request is high; the fabric s
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ahb_regs.phase_valid"]
+from   = ["u_ahb_regs.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the last flop of spine chain 33 drives its scan output, which only the shift mode reads"
+reason = "spine chain 33 ends on a fabric-tree register of the AHB slave, which the stitcher picks by location, and that register drives scan_out[33], which only the shift mode reads"
 
 # Crossings
 [[crossing]]
