@@ -305,11 +305,10 @@ in every session. Tile p's chain c is ``scan_in[4p+c]`` to
    =======  ==========
    Session  Tiles
    =======  ==========
-   0        0, 1
-   1        2, 3
-   2        4, 5
-   3        6, 7
-   4 to 7   none
+   0        0, 1, 2
+   1        3, 4, 5
+   2        6, 7
+   3 to 7   none
    =======  ==========
 
 The table is sized from measured shift power in the specification

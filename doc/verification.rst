@@ -77,7 +77,11 @@ except where a run paces them.
                                to 3 and the partner of touches between regions, and both
                                tokens cross every link in each direction. Every single data
                                error is sent. No logical error.
-   ``corner``      corner      Weight-2 corner, three-root layouts and misreads.
+   ``corner``      corner      Weight-2 corner, three-root layouts and misreads. Then roots
+                               with a target one or two links away, read one to four rounds
+                               late, so that a winner resolves through a link into an upper
+                               layer, for 221 winner, layer and direction items in the X mesh
+                               and 173 in the Z mesh, split over the eight patches.
    ``overload``    overload,   Every round back to back, which must stall ``syn_ready`` and
                    traffic     lose nothing. The traffic case then follows at the normal rate
                                with no stall. Flushed patches whose last raw bits are 0 are in
@@ -116,6 +120,8 @@ except where a run paces them.
    ``shift``       short       ``scan_mode`` and ``scan_en`` high in each of the eight shift
                                sessions with random inputs: ``hreadyout`` high and every other
                                functional output low. Then both resets and the short case.
+                               With ``+shift_session=N`` it holds one session for the power
+                               runs (Cumnock-QDEC shift sessions, section 2).
    ==============  ==========  ===============================================================
 
 4 Random start state
@@ -124,3 +130,34 @@ except where a run paces them.
 The ``reset_both`` run is meant to start from a random register state. The
 simulator's own option for random initial values is given on its command
 line in tools/run_bench.sh, because the testbench cannot set it.
+
+5 Checks beside the testbench
+=============================
+
+The checks below run in ``make ci`` beside the sign-off command's own.
+Each was seen to fail on a broken input: a cut chain, a register left
+unreset, a changed gate, a figure over its limit, a missing report.
+
+.. table:: Own checks
+
+   ==========================  ==========================================================
+   Target                      Check
+   ==========================  ==========================================================
+   ``model``                   Region and token properties of the reference model, and
+                               the generated cases against their generator
+   ``check-scan-tile``,        A pattern shifted through every chain of the routed
+   ``check-scan-top``          netlists, session by session, with the chains of stopped
+                               tiles holding
+   ``check-reset-x``           Four-state simulation of both routed netlists: no control
+                               output unknown after both resets
+   ``equiv-tile``,             The routed netlist of each level proved equal to the RTL,
+   ``equiv-top``               with the scan inputs held off
+   ``check-floorplan``         Utilization, keep-outs, pin sides, tile orientation, chains
+                               and routing layers of the placed layouts
+   ``check-placed``,           Placed and routed slack, router markers and utilization
+   ``check-routed``            against signoff/pending
+   ``check-clocks``            Flat timing of the block with every tile at SS and FF in
+                               ``func`` and each shift session, insertion delay and skew
+                               across the block and in each tile, SLVT share, tile
+                               utilization
+   ==========================  ==========================================================

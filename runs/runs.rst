@@ -40,3 +40,4 @@ in the last column.
    16, 0d7a544, top, placement, +80.8, 0, +38.4, not run, \-, \-, shift_hold.rst
    17, 0d7a544, top, routed, +18.3, 0, +14.0, 0, 0, "51,882 (84% with tiles)", shift_hold.rst
    18, (working), top, routed, +13.9, 0, +16.6, 0, 0, "51,838 (84% with tiles)", shift_hold.rst
+   19, 975621e, top, routed, +17.2, 0, +14.7, 0, 0, "51,835 (84% with tiles)", shift_sessions.rst
