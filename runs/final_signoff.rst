@@ -1,0 +1,70 @@
+.. ==========================================================================
+.. final_signoff.rst : whole sign-off of both levels at the RTL freeze
+.. ==========================================================================
+
+=====================================
+Whole sign-off at the RTL freeze
+=====================================
+
+1 Runs
+======
+
+The sign-off command ran whole on the routed tile (run 11 layout, commit
+975621e, 24 minutes with 6 jobs) and then on the routed top (run 19
+layout, 50 minutes with 8 jobs), each with ``--record``, which wrote
+runs/signoff.csv. The top's first whole run failed only in crossings: the
+entry for the end of spine chain 33 named one register of the AHB slave,
+and the re-laid spine ends the chain on another. The entry now names the
+slave's registers (commit 6612772), and the second run passed. The verdict
+lines were:
+
+.. code-block:: text
+
+   SIGNOFF PASS qdec_tile: 26 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL qdec_top (not signed off): 28 passed; failed: crossings;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qdec_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+
+The main figures of the passing runs are listed below.
+
+.. table:: Sign-off figures
+
+   ==============================  ==============  ==============
+   Figure                          Tile            Top
+   ==============================  ==============  ==============
+   Setup slack, func, SS           +93.5 ps        +38.2 ps
+   Hold slack, func, FF            +11.6 ps        +17.0 ps
+   Hold slack, shift, FF           \-              +15.5 ps
+   Hold slack, shift, SS           +27.8 ps        +51.2 ps
+   Static IR drop, func            0.022%          0.909% (bumps)
+   Power on the workload           0.417 mW        9.422 mW
+   Lines, branches covered         99.2%, 97.4%    99.4%, 98.8%
+   Mutants caught, control         86.7%, 85.0%    90.0%, 90.0%
+   Synthesized cells               24,935         11,989
+   DRC markers beyond stock        0               0
+   ==============================  ==============  ==============
+
+Some report lines of the top are quoted below.
+
+.. code-block:: text
+
+   slack   setup/func/SS  0.0382 ns, u_tile6/phase_done to u_staging
+   slack   hold/shift/FF  0.015486 ns, scan_in[2] to u_tile0/scan_in[2]
+   ir      drop/VDD       0.90929 % (at most 1.8), 6.36 mV at clkbuf_leaf_7__08145_
+   levels  qdec_tile      build/signoff/qdec_tile/report.json says PASS
+   drc     deck           ran on 126 of the die's 630 windows
+
+2 Not judged here
+=================
+
+The top's DRC deck ran on 126 of its 630 windows, as the command draws
+them. Flat timing, insertion delay and skew through the tiles are not
+judged by the command and were run as ``make check-clocks`` on the same
+layouts (all within limits, runs 11 and 19). The tile's surviving mutants
+are a token read stuck at 1 in Z node 49, a layer-2 touch of Z node 4, a
+target cleared across a link at Z node 31 and an always-open clock gate's
+test enable. Reasoning on the specification and a search of about 28,000
+patterns in the model found no stream that reaches any of them, which is
+not a proof.
