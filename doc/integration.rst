@@ -48,7 +48,9 @@ files serve a flat timing or verification run of the block.
 
 Unless stated otherwise, figures in this document were measured on the
 layouts of run 11 (tile, commit 9efde10) and run 15 (block, commit
-2206c2b) of the run table, and on the views made from them.
+2206c2b) of the run table, and on the views made from them. The hand-off
+set of the frozen RTL is built from run 19 of the block, whose views were
+not measured again for this document.
 
 2 Outline and pins
 ==================
@@ -102,9 +104,10 @@ chip joins the block only through bumps on these M9 straps. The power grid
 plan gives the joins from the bumps down to the tile straps.
 
 The drop budget is 1.8% for the block level and 0.6% within a tile
-(Cumnock-QDEC specification, section 8). With the block fed on its M9
-straps, sign-off measured 0.669% at the block and 0.022% in the tile on
-the functional workload (first whole sign-off runs, commit b3ea432).
+(Cumnock-QDEC specification, section 8). With the block fed at its bump
+centres, sign-off measured 0.909% at the block (run 19) and 0.022% in the
+tile (run 11) on the functional workload (whole sign-off at the RTL
+freeze).
 
 4 Clocks and modes
 ==================
@@ -161,8 +164,8 @@ tile counted at its own view's 3,912 um2, not the outline.
 The clock budgets of the Cumnock-QDEC specification (section 7) allow
 650 ps from the block's ``core_clk`` pin to any register, with 120 ps of
 skew.
-The block's registers see ``core_clk`` 401.4 ps after its pin on average
-at SS, and ``hclk`` 170.0 ps after (stage report of run 15). Port budgets
+The block's registers see ``core_clk`` 387.5 ps after its pin on average
+at SS, and ``hclk`` 170.3 ps after (stage report of run 19). Port budgets
 count from that mean arrival (Cumnock-QDEC interface, section 2), so the
 chip's registers on the far side of a port are expected at the same clock
 arrival. Minimum delays at every port are 0, so those registers must not

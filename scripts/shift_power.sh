@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 OUT=${OUT:-build/shiftpower}
 BUMPS=${BUMPS:-build/top/reports/asap7/qdec_top/base/bumps.txt}
 SESSIONS="0 1 2"
+TOP_RUNS=${TOP_RUNS:-4}
 
 # Shift runs hold one session for a window of random shift data. The core
 # clock runs at the shift period, as on a tester, so that a stopped tile's
@@ -72,8 +73,8 @@ pids=()
 run top_func signoff/qdec_top.toml -j 1 -D "power_file=$OUT/top_func.toml" &
 pids+=($!)
 for session in $SESSIONS; do
-    # At most four runs at a time, one thread each
-    if [ ${#pids[@]} -ge 4 ]; then
+    # At most TOP_RUNS runs at a time, one thread each
+    if [ ${#pids[@]} -ge "$TOP_RUNS" ]; then
         wait "${pids[0]}" || failed=1
         pids=("${pids[@]:1}")
     fi
