@@ -146,16 +146,17 @@ figures bound every session. The runs are those of scripts/shift_power.sh
    ======  ==========================  =========  ========  ========  =====  ==============
    Tile    Dense workload              0.417 mW   0.022%    0.022%    0.6%   ``tile_func``
    Tile    Shift, tile 0 in session 0  2.125 mW   0.033%    0.034%    0.6%   ``tile_shift``
-   Top     Dense workload              9.530 mW   0.880%    0.911%    1.8%   ``top_func``
-   Top     Shift, every tile shifting  18.888 mW  0.553%    0.684%    1.8%   ``top_shift0``
+   Top     Dense workload              9.422 mW   0.909%    0.909%    1.8%   ``top_func``
+   Top     Shift, every tile shifting  18.854 mW  0.553%    0.689%    1.8%   ``top_shift0``
    ======  ==========================  =========  ========  ========  =====  ==============
 
 The top's functional drop is worst at a clock buffer of the intake at the
-spine's west end (3.5, 87.8 um), about 33 um from the nearest VDD bump.
+spine's west end (2.8, 88.8 um), about 33 um from the nearest VDD bump.
 In shift the VSS drop is worst at tile 3, which the check reports at the
-tile's centre. The four shift runs of the top (``top_shift0`` to
-``top_shift3``) give the same drop to three figures. The functional drops of the two levels add to
-0.93%, and the shift drops to 0.72%, against 2.4%.
+tile's centre. The three shift runs of the top (``top_shift0`` to
+``top_shift2``) give the same drop to within 0.001%. The functional drops
+of the two levels add to 0.93%, and the shift drops to 0.72%, against
+2.4%. The figures are from the layouts of run 11 (tile) and run 19 (top).
 
 8 Feed points in sign-off
 =========================

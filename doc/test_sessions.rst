@@ -19,20 +19,21 @@ list scheduling (chapter 4, section 4.2), from the shift power of one tile
 and of the spine, measured by simulation on the final netlists.
 
 The RTL implements the table of the Cumnock-QDEC interface (section 7),
-two tiles a session. Its figures are listed below. The runs are those of
-scripts/shift_power.sh, named by their output folders (section 2).
+which is the one that list scheduling gives (section 3). Its figures are
+listed below. The runs are those of scripts/shift_power.sh on the layouts
+of run 11 (tile) and run 19 (top), commit 975621e, named by their output
+folders (section 2).
 
-.. table:: Present sessions
+.. table:: Sessions
 
-   =======  =====  ===========  ==========  =======  =========  ==========  ===============================
-   Session  Tiles  Shift power  Functional  Share    Tile drop  Top drop    Runs
-                                peak                                        
-   =======  =====  ===========  ==========  =======  =========  ==========  ===============================
-   0        0, 1   6.162 mW     9.530 mW    64.7%    0.034%     0.684%      ``tile_shift``, ``top_shift0``
-   1        2, 3   6.162 mW     9.530 mW    64.7%    0.034%     0.684%      ``tile_shift``, ``top_shift1``
-   2        4, 5   6.162 mW     9.530 mW    64.7%    0.034%     0.684%      ``tile_shift``, ``top_shift2``
-   3        6, 7   6.162 mW     9.530 mW    64.7%    0.034%     0.684%      ``tile_shift``, ``top_shift3``
-   =======  =====  ===========  ==========  =======  =========  ==========  ===============================
+   =======  ========  ===========  ==========  =======  =========  ==========  ===============================
+   Session  Tiles     Shift power  Functional  Share    Tile drop  Top drop    Runs
+                                   peak
+   =======  ========  ===========  ==========  =======  =========  ==========  ===============================
+   0        0, 1, 2   8.248 mW     9.422 mW    87.5%    0.034%     0.689%      ``tile_shift``, ``top_shift0``
+   1        3, 4, 5   8.248 mW     9.422 mW    87.5%    0.034%     0.690%      ``tile_shift``, ``top_shift1``
+   2        6, 7      6.127 mW     9.422 mW    65.0%    0.034%     0.689%      ``tile_shift``, ``top_shift2``
+   =======  ========  ===========  ==========  =======  =========  ==========  ===============================
 
 The functional peak comes from the run ``top_func`` and the session power
 from the model of section 3. The drops are the worse rail's, as shares of
@@ -93,15 +94,15 @@ figures are listed below.
    Tile, dense workload                  0.417 mW   ``tile_func``
    Tile, shifting                        2.125 mW   ``tile_shift``
    Tile, stopped (leakage)               0.004 mW   ``tile_shift``
-   Block, dense workload (peak)          9.530 mW   ``top_func``
-   Spine, shifting (own cells)           1.887 mW   ``top_shift0`` to ``top_shift3``
+   Block, dense workload (peak)          9.422 mW   ``top_func``
+   Spine, shifting (own cells)           1.852 mW   ``top_shift0`` to ``top_shift2``
    ====================================  =========  ================================
 
 A shifting tile draws 5.1 times its functional power. Of its 2.125 mW,
 1.018 mW is in its flops, 0.427 mW in its clock tree and 0.680 mW in the
 logic that the shifted data toggles. The spine's figure is the top's power
-less its eight tiles, the largest of the four sessions (1.886 to
-1.887 mW).
+less its eight tiles, the largest of the three sessions (1.851 to
+1.852 mW).
 
 3 Power model and scheduling
 ============================
@@ -109,8 +110,8 @@ less its eight tiles, the largest of the four sessions (1.886 to
 In the constant additive model each block test draws a fixed power while
 it runs, and a session draws the sum of its tests. Here a session draws
 the spine's shift power, the shift power of each of its tiles, and the
-leakage of each stopped tile, which is 1.919 mW with no tile shifting and
-2.121 mW more for each tile. Under the functional peak of 9.530 mW a
+leakage of each stopped tile, which is 1.885 mW with no tile shifting and
+2.121 mW more for each tile. Under the functional peak of 9.422 mW a
 session can therefore hold at most three tiles.
 
 List scheduling takes the tests longest first, then highest power first.
@@ -125,30 +126,31 @@ gives is listed below.
    Session  Tiles     Shift power  Functional  Share
                                    peak
    =======  ========  ===========  ==========  =======
-   0        0, 1, 2   8.283 mW     9.530 mW    86.9%
-   1        3, 4, 5   8.283 mW     9.530 mW    86.9%
-   2        6, 7      6.162 mW     9.530 mW    64.7%
+   0        0, 1, 2   8.248 mW     9.422 mW    87.5%
+   1        3, 4, 5   8.248 mW     9.422 mW    87.5%
+   2        6, 7      6.127 mW     9.422 mW    65.0%
    =======  ========  ===========  ==========  =======
 
-This table needs three sessions where the present one needs four. The
-spine shifts in every session and its chains are the longest, so a
-session's load takes 2,433 shift cycles whichever tiles it holds, and the
-three-session table takes 25% less shift time. The present table keeps a
-35% margin under the peak, and this one 13%. The RTL keeps the present
-table.
+The RTL implements this table. An earlier table of two tiles a session
+needed four sessions at 6.1 mW each. The spine shifts in every session
+and its chains are the longest, so a session's load takes 2,433 shift
+cycles whichever tiles it holds, and three sessions take a quarter less
+shift time than four. The table keeps a margin of 12.5% under the
+functional peak.
 
 4 Drop per session
 ==================
 
 A tile's own drop carries only its own current, so it is the same in
 every session that shifts the tile: 0.034% (run ``tile_shift``), against
-its 0.6% share. The top's drop was measured for each session of the
-present table, with the top's own activity of that session and every tile
-at its shift power (runs ``top_shift0`` to ``top_shift3``). Each gives
-0.684% on VSS and 0.553% on VDD, against the 1.8% share. Every tile at
-shift power is more current than any session of either table draws, so
-this bounds the drop of every session. With the tile's share added, a
-shifting tile sees at most 0.72% against the 2.4% limit.
+its 0.6% share. The top's drop was measured for each session, with the
+top's own activity of that session and every tile at its shift power
+(runs ``top_shift0`` to ``top_shift2``). Each gives 0.689% to 0.690% on
+VSS and 0.553% on VDD, against the 1.8% share. Every tile at shift power
+is more current than any session draws, so this bounds the drop of every
+session. With the tile's share added, a shifting tile sees at most 0.72%
+against the 2.4% limit. The functional workload gives 0.909% at the top
+and 0.022% in the tile (runs ``top_func`` and ``tile_func``).
 
 5 Limits of the figures
 =======================
