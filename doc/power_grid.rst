@@ -45,8 +45,8 @@ side. The figures are listed below.
    Nets                 14 VDD, 14 VSS            VDD where column + row is even
    ===================  ========================  ======================================
 
-At the block's functional power of 9.53 mW (section 7) and the typical
-corner's 0.7 V, the block draws 13.6 mA, about 1.0 mA a VDD bump.
+At the block's functional power of 9.422 mW (section 7) and the typical
+corner's 0.7 V, the block draws 13.5 mA, about 1.0 mA a VDD bump.
 
 3 Block mesh
 ============

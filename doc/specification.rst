@@ -393,8 +393,8 @@ additive power model of the thesis on power-constrained block-test
 scheduling (chapter 4, list scheduling): each session's shift power is
 the sum of its tiles' and the spine's, and must stay under the functional
 peak. Measured by simulation on the final netlists, a shifting tile draws
-2.125 mW, the spine 1.887 mW and a stopped tile 0.004 mW, against a
-functional peak of 9.530 mW, so a session holds at most three tiles. The
+2.125 mW, the spine 1.852 mW and a stopped tile 0.004 mW, against a
+functional peak of 9.422 mW, so a session holds at most three tiles. The
 table (interface section 7) is the one that list scheduling gives, three
 sessions of three, three and two tiles. The measurement is given in the
 Cumnock-QDEC shift sessions document.
