@@ -298,7 +298,9 @@ With ``scan_mode`` = 1, every functional output is held low except
 ``scan_clk`` onto the core and fabric trees. ``scan_session`` selects
 the tiles whose clocks run in shift. The spine chains (32 and 33) shift
 in every session. Tile p's chain c is ``scan_in[4p+c]`` to
-``scan_out[4p+c]``.
+``scan_out[4p+c]``. Test mode leaves every register undefined, so both
+resets must be applied after ``scan_mode`` falls and before the block is
+used again.
 
 .. table:: Shift sessions
 

@@ -81,7 +81,9 @@ except where a run paces them.
                                with a target one or two links away, read one to four rounds
                                late, so that a winner resolves through a link into an upper
                                layer, for 221 winner, layer and direction items in the X mesh
-                               and 173 in the Z mesh, split over the eight patches.
+                               and 173 in the Z mesh. Patch 0 takes every layout, misread and
+                               link scenario, because the tile's sign-off judges tile 0 alone,
+                               and the other patches take a share each.
    ``overload``    overload,   Every round back to back, which must stall ``syn_ready`` and
                    traffic     lose nothing. The traffic case then follows at the normal rate
                                with no stall. Flushed patches whose last raw bits are 0 are in
@@ -117,9 +119,10 @@ except where a run paces them.
                                the intake when its flush is written. ``FLUSH`` reads 1 until
                                the stream is released, and every round still gives exactly one
                                message.
-   ``shift``       short       ``scan_mode`` and ``scan_en`` high in each of the eight shift
-                               sessions with random inputs: ``hreadyout`` high and every other
-                               functional output low. Then both resets and the short case.
+   ``shift``       short       ``scan_mode`` and ``scan_en`` high for each of the eight
+                               ``scan_session`` values with random inputs: ``hreadyout`` high
+                               and every other functional output low. Then both resets and the
+                               short case.
                                With ``+shift_session=N`` it holds one session for the power
                                runs (Cumnock-QDEC shift sessions, section 2).
    ==============  ==========  ===============================================================
@@ -161,3 +164,68 @@ unreset, a changed gate, a figure over its limit, a missing report.
                                across the block and in each tile, SLVT share, tile
                                utilization
    ==========================  ==========================================================
+
+6 Surviving mutants
+===================
+
+The sign-off command's mutant check leaves seven survivors in the tile and
+five in the top (the mutant checks of CI at commit e04d571, on the draw of
+the sign-off record). Each is listed below with the reason why no
+input sequence reaches it. The reasons are argued from the RTL and the
+decoding rule of the specification (section 3). They are not proofs, and
+the command's own proof did not decide them within its time limit.
+
+Six of them rest on one property of the window registers. Outside reset,
+load, token and clear cycles no walker is set and no launch or strike is
+driven, because every token reaches its root and clears one cycle before
+the token phase ends. Every window register then holds its value whether
+it is clocked or not.
+
+.. table:: Surviving mutants
+
+   =====  ======  ===============================================  ===============================================
+   Level  Number  Change                                           Why no sequence reaches it
+   =====  ======  ===============================================  ===============================================
+   Tile   1       Token command of Z node 49 stuck at 1            Window clock runs in every cycle, and the
+                                                                   window registers hold outside token cycles
+   Tile   5       Window gate test enable of Z node 48 stuck at 1  As tile 1
+   Tile   6       Layer-2 touch of Z node 4 inverted in the        Layer 2 is never the lowest touched layer of a
+                  upper-layer select                               winner. Linked node 9 is a boundary node, so a
+                                                                   region that claims node 4 at step t has touched
+                                                                   by step t + 1, and layer 2 is claimed at t + 2.
+   Tile   21      Strike from +v (node 35) no longer clears layer  Node 35 never wins with a target at (31, 2).
+                  2 of Z node 31                                   Position (31, 1) is claimed no later than
+                                                                   (35, 2) and touches its newer position at the
+                                                                   same step, and node 31 has the lower number.
+   Tile   96      Bit 3 of the drain count's increment inverted    The count runs 0, 9, 2, 11, 4 and reaches the
+                                                                   last drain step after four increments as
+                                                                   before. It is read nowhere else and restarts
+                                                                   at 0 in every restart.
+   Tile   101     Newer flag of Z node 49 recorded after its       Node 49 is a boundary node, so its record is the
+                  first touch instead of up to it                  layer-0 choice from its claim on, and the flag
+                                                                   comes from its own window, which growth does
+                                                                   not change. Growth runs at least one step after
+                                                                   the first touch.
+   Tile   110     Walker of X node 44 takes its next value in      The next value is 0 in load cycles, as held
+                  load cycles
+   Top    8       Window gate test enable of tile 6, Z node 5,     As tile 1
+                  stuck at 1
+   Top    16      Scan clock stuck at 1 on staging slot 0's clock  Only in test mode, after which both resets are
+                                                                   applied (interface section 7), and a slot's
+                                                                   data are written before they are read
+   Top    22      Layer of tile 2, Z node 16, recorded after its   The lowest touched layer of a node is fixed from
+                  first touch instead of up to it                  its first touch on. Its linked nodes are all
+                                                                   claimed one step after it, a claimed node's
+                                                                   octant never changes, and an upper layer's touch
+                                                                   depends only on its claim and on fixed targets.
+   Top    94      Walker of tile 3, Z node 20, takes its next      As tile 110
+                  value in load cycles
+   Top    107     Window gate enable of tile 0, Z node 14, stuck   As tile 1
+                  at 1
+   =====  ======  ===============================================  ===============================================
+
+Patch 0 of the ``corner`` case takes every layout, misread and link
+scenario, because the tile's check judges tile 0 alone. While the
+scenarios were dealt out to the patches, the one that makes Z node 26
+strike a target in node 31 sat on patch 5. No survivor above was caught
+once patch 0 took them all.

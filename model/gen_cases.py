@@ -175,25 +175,31 @@ def case_corner(window):
     streams[0].add_round(z_errors=bit(qubit(8, 0)) | bit(qubit(9, 1)))
     streams[0].add_quiet()
 
+    # Patch 0 takes every layout and scenario below, because a tile's
+    # sign-off bench judges tile 0 alone, and the other patches take a share
+    # each.
+
     # A, B, C layout, one orientation a patch, in both meshes
-    for orientation, stream in enumerate(streams):
-        stream.add_round(x_errors=layout_errors(MESH_Z, orientation),
-                         z_errors=layout_errors(MESH_X, orientation))
-        stream.add_quiet()
+    for orientation in range(PATCHES):
+        for patch in sorted({0, orientation}):
+            streams[patch].add_round(x_errors=layout_errors(MESH_Z, orientation),
+                                     z_errors=layout_errors(MESH_X, orientation))
+            streams[patch].add_quiet()
 
     # Misreads alone
     interior = MESH_X.index[(5, 5)]
     edge = MESH_X.index[(1, 1)]
     pair = (MESH_Z.index[(5, 6)], MESH_Z.index[(6, 7)])
-    streams[1].add_round(x_misread=bit(interior))
-    streams[2].add_round(x_misread=bit(edge))
-    streams[3].add_round(z_misread=bit(pair[0]) | bit(pair[1]))
-    streams[4].add_round(x_misread=bit(interior), z_misread=bit(pair[0]))
-    for stream in streams[1:5]:
-        stream.add_quiet()
+    misreads = [{"x_misread": bit(interior)},
+                {"x_misread": bit(edge)},
+                {"z_misread": bit(pair[0]) | bit(pair[1])},
+                {"x_misread": bit(interior), "z_misread": bit(pair[0])}]
+    for patch, misread in enumerate(misreads, start=1):
+        for stream in (streams[0], streams[patch]):
+            stream.add_round(**misread)
+            stream.add_quiet()
 
-    # Targets across links, a share a patch, once growth can no longer meet
-    # the rounds above
+    # Targets across links, once growth can no longer meet the rounds above
     for stream, x_placed, z_placed in zip(streams, link_shares(MESH_X, window), link_shares(MESH_Z, window)):
         stream.add_quiet(SWEEP_SPAN)
         add_placed(stream, x_placed, z_placed)
@@ -562,10 +568,12 @@ def link_candidates(mesh, template):
 
 
 def link_shares(mesh, window):
-    """Chosen scenarios of a mesh, dealt out to the patches and placed."""
+    """Chosen scenarios of a mesh, all on patch 0 and a share on each other patch, placed."""
     candidates = link_candidates(mesh, MeshWindow(mesh, window))
     chosen = choose([], set(), candidates, lambda scenario: scenario.links)
-    return [sweep_pack(chosen[patch::PATCHES]) for patch in range(PATCHES)]
+    shares = [sweep_pack(chosen)]
+    shares += [sweep_pack(chosen[patch::PATCHES - 1]) for patch in range(PATCHES - 1)]
+    return shares
 
 
 CASE_BUILDERS = {
