@@ -572,7 +572,7 @@ def link_shares(mesh, window):
     candidates = link_candidates(mesh, MeshWindow(mesh, window))
     chosen = choose([], set(), candidates, lambda scenario: scenario.links)
     shares = [sweep_pack(chosen)]
-    shares += [sweep_pack(chosen[patch::PATCHES - 1]) for patch in range(PATCHES - 1)]
+    shares += [sweep_pack(chosen[patch::PATCHES]) for patch in range(1, PATCHES)]
     return shares
 
 
