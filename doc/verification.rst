@@ -169,11 +169,13 @@ unreset, a changed gate, a figure over its limit, a missing report.
 ===================
 
 The sign-off command's mutant check leaves seven survivors in the tile and
-five in the top (the mutant checks of CI at commit e04d571, on the draw of
-the sign-off record). Each is listed below with the reason why no
-input sequence reaches it. The reasons are argued from the RTL and the
-decoding rule of the specification (section 3). They are not proofs, and
-the command's own proof did not decide them within its time limit.
+five in the top (whole sign-off at commit a7f98ce). Each is listed below
+with the reason why no input sequence reaches it, together with tile
+mutant 21, which survived in CI at commit e04d571. The command replaces a
+mutant that its own proof shows equivalent within a time limit, so the
+list can change from run to run. At a7f98ce it proved mutant 21 and drew
+mutant 32 in its place. The reasons are argued from the RTL and the
+decoding rule of the specification (section 3). They are not proofs.
 
 Six of them rest on one property of the window registers. Outside reset,
 load, token and clear cycles no walker is set and no launch or strike is
@@ -197,6 +199,10 @@ it is clocked or not.
                   2 of Z node 31                                   Position (31, 1) is claimed no later than
                                                                    (35, 2) and touches its newer position at the
                                                                    same step, and node 31 has the lower number.
+   Tile   32      Source select of X node 42 gives a wrong u sign  The wrong value is the one for no claimed link,
+                  when no linked node is claimed                   which only an unclaimed node takes. No logic
+                                                                   reads an unclaimed node's octant, and its claim
+                                                                   loads the octant of the link that claims it.
    Tile   96      Bit 3 of the drain count's increment inverted    The count runs 0, 9, 2, 11, 4 and reaches the
                                                                    last drain step after four increments as
                                                                    before. It is read nowhere else and restarts

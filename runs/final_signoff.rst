@@ -42,7 +42,7 @@ The main figures of the passing runs are listed below.
    Power on the workload           0.417 mW        9.422 mW
    Lines, branches covered         99.2%, 97.4%    99.4%, 98.8%
    Mutants caught, control         86.7%, 85.0%    90.0%, 90.0%
-   Synthesized cells               24,935         11,989
+   Synthesized cells               24,935          11,989
    DRC markers beyond stock        0               0
    ==============================  ==============  ==============
 
@@ -68,3 +68,32 @@ target cleared across a link at Z node 31 and an always-open clock gate's
 test enable. Reasoning on the specification and a search of about 28,000
 patterns in the model found no stream that reaches any of them, which is
 not a proof.
+
+3 Rebuild on a new machine
+==========================
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` was run from an empty
+build folder on a replaced machine at commit ea7597c (4,504 s), and again
+at a7f98ce after the ``corner`` case changed (3,463 s, with the layouts of
+the first run). Both gave SIGNOFF PASS on the tile and then the top, and
+``check-clocks`` passed. The layouts reproduced runs 11 and 19. The
+flow's routed slack (+75.6 and +17.2 ps) and hold at FF (+12.1 and
++14.7 ps) were the same, and the sign-off figures (cell area, wire
+length, power, slack) equalled runs/signoff.csv, which both runs left
+unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS qdec_tile: 26 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS qdec_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+
+The first run at ea7597c caught 26 of 30 top mutants where the record
+has 27. Its ``corner`` case dealt the link scenarios over seven patches,
+which moved the one that catches a mutant of the upper-layer select in
+tile 1 (Z node 2) onto another tile. Commit a7f98ce gives patches 1 to 7
+their former streams, and the top then caught 27 of 30 and 18 of 20
+again. The tile caught 26 of 30 and 17 of 20 in both runs. Its command
+proved survivor 21 equivalent at a7f98ce and drew mutant 32 in its place
+(verification document, section 6).
