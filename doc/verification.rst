@@ -221,9 +221,10 @@ it is clocked or not.
                                                                    data are written before they are read
    Top    22      Layer of tile 2, Z node 16, recorded after its   The lowest touched layer of a node is fixed from
                   first touch instead of up to it                  its first touch on. Its linked nodes are all
-                                                                   claimed one step after it, a claimed node's
-                                                                   octant never changes, and an upper layer's touch
-                                                                   depends only on its claim and on fixed targets.
+                                                                   claimed by one step after its own claim, a
+                                                                   claimed node's octant never changes, and an
+                                                                   upper layer's touch depends only on its claim
+                                                                   and on fixed targets.
    Top    94      Walker of tile 3, Z node 20, takes its next      As tile 110
                   value in load cycles
    Top    107     Window gate enable of tile 0, Z node 14, stuck   As tile 1
