@@ -27,3 +27,9 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specification's 68% tile utilization: 3,912 um2 of placed
+# cells on the routed tile at the RTL freeze give 5,753 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 5760

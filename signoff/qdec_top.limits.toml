@@ -76,3 +76,9 @@ max    = 900
 [[goal]]
 figure = "bench_intake_stall_cycles"
 max    = 0
+
+# Outline: four tiles at 68% utilization and three channels of at most
+# 12 um wide, two tiles and a spine of at most 25 um tall.
+[[goal]]
+figure = "die_area_um2"
+max    = 59700
