@@ -474,8 +474,10 @@ early-tile: $(TILE_PLACED)
 early-top: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/qdec_top.toml --early $(TOP_PLACED)
 
-check-floorplan: $(TILE_PLACED) $(TOP_PLACED)
-	python3 scripts/check_floorplan.py --level qdec_tile --def $(TILE_PLACED) --lef $(LEVEL_LEFS)
+# The tile's utilization counts its clock tree and repair buffers, so the
+# tile is judged routed
+check-floorplan: $(TILE_FINAL)/qdec_tile.def $(TOP_PLACED)
+	python3 scripts/check_floorplan.py --level qdec_tile --def $(TILE_FINAL)/qdec_tile.def --lef $(LEVEL_LEFS)
 	python3 scripts/check_floorplan.py --level qdec_top --def $(TOP_PLACED) --lef $(LEVEL_LEFS) $(TILE_VIEWS)/qdec_tile.lef
 
 check-placed: $(TILE_PLACED) $(TOP_PLACED)
@@ -485,7 +487,7 @@ check-placed: $(TILE_PLACED) $(TOP_PLACED)
 # Landing checks, in the order of their cost
 check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
 	python3 scripts/check_stage.py --level qdec_tile --stage 6_final --reports $(TILE_BUILD)/stages \
-	  --pending signoff/pending --routed --utilization-max 68
+	  --pending signoff/pending --routed --utilization-band 67 70
 	python3 scripts/check_stage.py --level qdec_top --stage 6_final --reports $(TOP_BUILD)/stages \
 	  --pending signoff/pending --routed
 

@@ -11,7 +11,7 @@ import sys
 # Targets
 # ---------------------------------------------------------------------------
 
-TILE_UTILIZATION_MAX = 68.0
+TILE_UTILIZATION     = (67.0, 70.0)
 TILE_CHAINS          = 4
 TOP_SPINE_CHAINS     = 2
 CHANNEL_MAX_UM       = 12.0
@@ -229,9 +229,10 @@ def trace_chains(design, count, first_port, scan_ports):
 
 def check_tile(design, sizes, classes):
     used = utilization(design, sizes, classes)
-    print(f"utilization  {used:6.2f} %   limit {TILE_UTILIZATION_MAX:.0f} %")
-    if used > TILE_UTILIZATION_MAX:
-        fail(f"utilization {used:.2f}% over {TILE_UTILIZATION_MAX}%")
+    low, high = TILE_UTILIZATION
+    print(f"utilization  {used:6.2f} %   band {low:.0f} to {high:.0f} %")
+    if not low <= used <= high:
+        fail(f"utilization {used:.2f}% outside {low:.0f} to {high:.0f}%")
 
     x0, y0, x1, y1 = design["die"]
     if abs((x1 - x0) - (y1 - y0)) > 1:

@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--reports", required=True, help="folder of STAGE_CORNER.txt")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--routed", action="store_true")
-    parser.add_argument("--utilization-max", type=float)
+    parser.add_argument("--utilization-band", type=float, nargs=2, metavar=("LOW", "HIGH"))
     arguments = parser.parse_args()
 
     keys = pending_keys(arguments.pending)
@@ -64,8 +64,9 @@ def main():
             continue
         if arguments.routed and corner == "ss":
             checks = checks + ROUTED_CHECKS
-        if arguments.utilization_max is not None and corner == "ss":
-            checks = checks + [("utilization_pct", arguments.utilization_max, "max")]
+        if arguments.utilization_band is not None and corner == "ss":
+            low, high = arguments.utilization_band
+            checks = checks + [("utilization_pct", low, "min"), ("utilization_pct", high, "max")]
         for name, limit, direction in checks:
             if name not in figures:
                 print(f"FAIL {path}: no '{name}' figure")

@@ -24,12 +24,13 @@ set area  [expr {double($area) / ($units * $units)}]
 set placed_area [expr {$area * $::env(TILE_PLACED_GROWTH)}]
 set side        [expr {sqrt($placed_area / $::env(TILE_UTILIZATION))}]
 
-# The side is a whole number of 2.16 um steps, the least common multiple of
-# a pair of rows (0.54 um) and the M4 track pitch (0.048 um). A tile of
-# 76.14 um, on the row grid but off the M4 grid, left 77 spacing markers on
-# M5 where the block's wires met its pin edge.
+# The side is the whole number of 2.16 um steps nearest the target, 2.16 um
+# being the least common multiple of a pair of rows (0.54 um) and the M4
+# track pitch (0.048 um). A tile of 76.14 um, on the row grid but off the M4
+# grid, left 77 spacing markers on M5 where the block's wires met its pin
+# edge.
 set pitch 2.16
-set side  [expr {ceil($side / $pitch - 1e-6) * $pitch}]
+set side  [expr {round($side / $pitch) * $pitch}]
 
 set ::env(DIE_AREA)  "0 0 $side $side"
 set ::env(CORE_AREA) "0 0 $side $side"
