@@ -224,7 +224,7 @@ TOP_PLACED  := $(TOP_BUILD)/qdec_top_placed.def
 TOP_SDC     := constraints/qdec_top_func.sdc
 TOP_CONFIG  := flow/qdec_top/config.mk
 TOP_FLOW    := $(LAYOUT_FLOW) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
-               TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_FINAL=$(CURDIR)/$(TILE_FINAL)
+               TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_FINAL=$(CURDIR)/$(TILE_FINAL) $(TOP_LAYOUT_SETTINGS)
 
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl \
                          flow/scripts/top_tiles.tcl flow/scripts/scan_replace.tcl \
@@ -286,7 +286,7 @@ TOP_LATE_FLOW   := $(TOP_FLOW) CORNERS='slow fast' \
                    SLOW_LIB_FILES='$(SLOW_LIBS) $(TOP_SLOW_BLOCKS)' FAST_LIB_FILES='$(FAST_LIBS) $(TOP_FAST_BLOCKS)'
 
 TOP_CTS_SCRIPTS := flow/scripts/layer_rc.tcl flow/scripts/top_clock.tcl flow/scripts/post_cts_repair.tcl \
-                   constraints/qdec_top_flow_shift.sdc
+                   constraints/qdec_top_flow_shift.sdc tools/top_repair.tcl
 
 TOP_REPORT_CLOCKS := core_clk hclk
 TOP_REPORT_PINS   := u_tile*/clk
@@ -307,7 +307,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(call stage_report,TOP,4_cts,placement,4_*)
 
 $(TOP_STAMPS)/grt.sum: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) tools/top_repair.tcl,$(SLOW_LIBS) $(FAST_LIBS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_LATE_FLOW) do-5_1_grt

@@ -99,7 +99,10 @@ export POST_CTS_TCL                  = $(FLOW_DIR)/scripts/post_cts_repair.tcl
 export POST_CTS_SDC                  = $(PROJECT)/constraints/qdec_top_func.sdc \
                                        $(PROJECT)/constraints/qdec_top_flow_shift.sdc
 
-export HOLD_SLACK_MARGIN             = 15
+# Flat timing read hold 3.4 ps worse than the top alone (runs 11 and 19),
+# and extraction within a picosecond of the global-route estimate; 5 ps
+# covers both. The former 15 ps padded about 900 scan and port paths more.
+export HOLD_SLACK_MARGIN             = 5
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -12,6 +12,11 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 
+# Repair settings of the router's own, where the level has them
+if {[info exists ::env(LAYOUT_REPAIR_TCL)]} {
+    source $::env(LAYOUT_REPAIR_TCL)
+}
+
 # Setup at the slow corner and hold at the fast one, in one pass
 repair_timing_helper
 
