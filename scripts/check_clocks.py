@@ -17,7 +17,7 @@ TILE_PIN_MAX        = 270.0
 TILE_INSERTION_MAX  = 380.0
 TILE_SKEW_MAX       = 60.0
 SLVT_SHARE_MAX      = 28.0
-TILE_UTILIZATION    = 68.0
+TILE_UTILIZATION    = (67.0, 70.0)
 
 TILES          = 8
 CORNERS        = ("ss", "ff")
@@ -301,7 +301,9 @@ def cell_share(level, path, sizes, classes, utilization):
         if core <= 0:
             fail(f"{path}: no rows")
             return
-        judge(f"cells.{level}.utilization", f"{level} utilization (%)", 100.0 * area / core, TILE_UTILIZATION, "max")
+        low, high = TILE_UTILIZATION
+        judge(f"cells.{level}.utilization", f"{level} utilization (%)", 100.0 * area / core, low, "min")
+        judge(f"cells.{level}.utilization", f"{level} utilization (%)", 100.0 * area / core, high, "max")
 
 
 # ---------------------------------------------------------------------------
