@@ -52,6 +52,8 @@ export MACRO_ROWS_HALO_Y             = 0.27
 # pair.
 export TOP_BUMP_PITCH                = 50
 export TOP_BUMP_SIZE                 = 16
+export TOP_MESH_WIDTH                = 2.0
+export TOP_MESH_GAP                  = 1.0
 export TOP_M7_STRAP_OFFSET           = 2.0
 export TOP_M7_STRAP_PITCH            = 10.8
 export TOP_M7_STRAP_WIDTH            = 0.544

@@ -17,10 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # VDD and VSS bumps alternate on a 50 um array on M9, centred on the block.
-# Each bump column has a VDD and a VSS strap under it on M9, and each bump row
-# a pair on M8, so a bump lands on its own net's strap whichever net it
-# carries. A stripe's offset is its centre line, so each pair is centred on
-# its bump line.
+# The M9 and M8 mesh repeats a VSS and VDD pair every quarter of the bump
+# pitch, so a pair is centred on every bump line and the spine's centre
+# line has a pair of M8 straps of its own. A pair of 1.6 um straps on the
+# bump lines alone left 2.3% of drop on VSS, where the spine's current ran
+# 50 um along one M9 strap to its bump. A stripe's offset is its centre
+# line, and the first stripe of a pair is VSS.
 set block      [ord::get_db_block]
 set units      [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
@@ -33,19 +35,25 @@ set rows       [expr {int(($height - $bump_size) / $bump_pitch) + 1}]
 set bump_x0    [expr {($width  - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y0    [expr {($height - ($rows    - 1) * $bump_pitch) / 2}]
 
-set mesh_width 1.6
-set mesh_gap   2.0
+# The layers' widest wire is 2.0 um
+set mesh_width $::env(TOP_MESH_WIDTH)
+set mesh_gap   $::env(TOP_MESH_GAP)
+set mesh_pitch [expr {$bump_pitch / 4.0}]
 set mesh_half  [expr {($mesh_width + $mesh_gap) / 2}]
 
-# Bump list for the drop analysis: net, then the M9 strap centre under it
+# Bump list for the drop analysis: net, then three points along the bump's
+# own M9 strap under its pad
 set bumps [open $::env(REPORTS_DIR)/bumps.txt w]
+set reach [expr {$bump_size / 2 - 2.0}]
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$bump_x0 + $column * $bump_pitch}]
         set y [expr {$bump_y0 + $row * $bump_pitch}]
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        puts $bumps [format "%s M9 %.3f %.3f" $net \
-            [expr {$net eq "VSS" ? $x - $mesh_half : $x + $mesh_half}] $y]
+        set strap [expr {$net eq "VSS" ? $x - $mesh_half : $x + $mesh_half}]
+        foreach along [list -$reach 0 $reach] {
+            puts $bumps [format "%s M9 %.3f %.3f" $net $strap [expr {$y + $along}]]
+        }
     }
 }
 close $bumps
@@ -53,9 +61,9 @@ close $bumps
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M9 -width $mesh_width -spacing $mesh_gap \
-    -pitch $bump_pitch -offset [expr {$bump_x0 - $mesh_half}]
+    -pitch $mesh_pitch -offset [expr {fmod($bump_x0 - $mesh_half, $mesh_pitch)}]
 add_pdn_stripe -grid block -layer M8 -width $mesh_width -spacing $mesh_gap \
-    -pitch $bump_pitch -offset [expr {$bump_y0 - $mesh_half}]
+    -pitch $mesh_pitch -offset [expr {fmod($bump_y0 - $mesh_half, $mesh_pitch)}]
 
 # ----------------------------------------------------------------------------
 # M7 straps over the whole block
