@@ -17,6 +17,7 @@ module qdec_tb;
   localparam int MAX_ENTRIES  = 4096;
   localparam int ROUND_PERIOD = 1200;
   localparam int STAGGER      = 150;
+  localparam int MAX_PHASES   = 64;
   localparam int DECODE_LIMIT = 900;
   localparam int ERROR_LIMIT  = 20;
   localparam int QUIET_LIMIT  = 12000;
@@ -669,6 +670,45 @@ module qdec_tb;
   end
 
   // =========================================================================
+  // Tile decode phases
+  // =========================================================================
+
+  // Filled by the probe bound into each tile (end of file)
+  bit     record_phases = 1'b0;
+  int     probe_count   = 0;
+  bit     probe_tile    [PATCHES] = '{default: 1'b0};
+  int     phase_count   [PATCHES];
+  longint phase_end     [PATCHES][MAX_PHASES];
+  real    phase_end_ns  [PATCHES][MAX_PHASES];
+  int     phase_length  [PATCHES][MAX_PHASES];
+
+  function automatic void clear_phases();
+    for (int t = 0; t < PATCHES; t++)
+      phase_count[t] = 0;
+  endfunction
+
+  function automatic void attach_probe(int tile, string path);
+    probe_count++;
+    if (tile < 0 || tile >= PATCHES || probe_tile[tile])
+      fail($sformatf("phase probe at %s is not one of dut.u_tile0 to dut.u_tile7", path));
+    else
+      probe_tile[tile] = 1'b1;
+  endfunction
+
+  // Called at the falling core edge after the rise of phase_done, so the
+  // phase ended at the rising edge half a period earlier
+  function automatic void note_phase(int tile, int cycles);
+    if (!record_phases || tile < 0 || tile >= PATCHES)
+      return;
+    if (phase_count[tile] < MAX_PHASES) begin
+      phase_end[tile][phase_count[tile]]    = cycle;
+      phase_end_ns[tile][phase_count[tile]] = $realtime - 0.5 * core_period;
+      phase_length[tile][phase_count[tile]] = cycles;
+    end
+    phase_count[tile]++;
+  endfunction
+
+  // =========================================================================
   // Watchdogs
   // =========================================================================
 
@@ -902,6 +942,7 @@ module qdec_tb;
 
   int     pace_mode       = PACE_BURST;
   longint pace_base       = 0;
+  int     pace_stagger    = STAGGER;
   int     gap_percent     = 0;
   bit     spare_random    = 1'b0;
   bit     driver_abort    = 1'b0;
@@ -1014,7 +1055,7 @@ module qdec_tb;
   function automatic longint entry_due(int patch, int index);
     case (pace_mode)
       PACE_PERIOD:
-        return pace_base + longint'(index) * ROUND_PERIOD + longint'(patch) * STAGGER;
+        return pace_base + longint'(index) * ROUND_PERIOD + longint'(patch) * pace_stagger;
       default:
         return 0;
     endcase
@@ -1348,13 +1389,16 @@ module qdec_tb;
 
     load_case("workload");
     begin_case();
-    stall_cycles = 0;
-    count_stalls = 1'b1;
-    ready_mode   = READY_HIGH;
-    pace_mode    = PACE_PERIOD;
-    pace_base    = cycle + 8;
+    clear_phases();
+    record_phases = 1'b1;
+    stall_cycles  = 0;
+    count_stalls  = 1'b1;
+    ready_mode    = READY_HIGH;
+    pace_mode     = PACE_PERIOD;
+    pace_stagger  = 0;
+    pace_base     = cycle + 8;
     drive_case();
-    count_stalls = 1'b0;
+    count_stalls  = 1'b0;
 
     // Steady window from the last first message to the first flush
     start_ns = 0.0;
@@ -1363,12 +1407,24 @@ module qdec_tb;
         start_ns = first_message_ns[p];
     end_ns = (first_flush_ns > 0.0) ? first_flush_ns : last_round_ns;
     finish_case(1'b0);
+    record_phases = 1'b0;
 
     ahb_read(REG_DECODE_MAX, value);
     $display("FIGURE decode_cycles %0d", value[11:0]);
     $display("FIGURE intake_stall_cycles %0d", stall_cycles);
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'(end_ns));
+
+    // The mutant check flattens the whole top, which leaves no tile instance
+    // for the probe. Elsewhere every tile carries one.
+    if (probe_count == 0) begin
+      $display("NOTE no tile instance carries a phase probe, so no peak window is measured");
+    end else if (probe_count != PATCHES) begin
+      fail($sformatf("%0d tile instances carry a phase probe, expected %0d", probe_count, PATCHES));
+    end else begin
+      check_phases(value[11:0]);
+      find_peak(start_ns, end_ns);
+    end
     if (value[11:0] > DECODE_LIMIT)
       fail($sformatf("decode phase of %0d cycles exceeds %0d", value[11:0], DECODE_LIMIT));
     if (stall_cycles > 0)
@@ -1376,6 +1432,94 @@ module qdec_tb;
     if (start_ns <= 0.0 || end_ns <= start_ns)
       fail($sformatf("no steady window (%0.0f to %0.0f ns)", start_ns, end_ns));
   endtask
+
+  // Every round loads its tile once, and the longest phase is DECODE_MAX
+  function automatic void check_phases(int decode_max);
+    int longest;
+    longest = 0;
+    for (int t = 0; t < PATCHES; t++) begin
+      if (phase_count[t] > MAX_PHASES)
+        fail($sformatf("tile %0d reports %0d phases, over the %0d recorded", t, phase_count[t], MAX_PHASES));
+      else if (phase_count[t] < rounds_taken[t])
+        fail($sformatf("tile %0d reports %0d phases for %0d rounds", t, phase_count[t], rounds_taken[t]));
+      for (int k = 0; k < phase_count[t] && k < MAX_PHASES; k++)
+        if (phase_length[t][k] > longest)
+          longest = phase_length[t][k];
+    end
+    if (longest != decode_max)
+      fail($sformatf("longest phase seen at the tile ports is %0d cycles, DECODE_MAX reads %0d",
+                     longest, decode_max));
+  endfunction
+
+  // Round of the steady window with the most decoding cycles over the eight
+  // tiles. The n-th phase of every tile belongs to round n, because rounds
+  // load in order and every load is one phase.
+  function automatic void find_peak(real start_ns, real end_ns);
+    int     rounds;
+    int     total;
+    bit     complete;
+    longint first;
+    longint last;
+    real    first_ns;
+    real    last_ns;
+    real    phase_start_ns;
+    int     best_round;
+    int     best_total;
+    longint best_span;
+    real    best_start_ns;
+    real    best_end_ns;
+
+    rounds = MAX_PHASES;
+    for (int t = 0; t < PATCHES; t++)
+      if (phase_count[t] < rounds)
+        rounds = phase_count[t];
+
+    best_round    = -1;
+    best_total    = 0;
+    best_span     = 0;
+    best_start_ns = 0.0;
+    best_end_ns   = 0.0;
+    for (int k = 0; k < rounds; k++) begin
+      complete = 1'b1;
+      total    = 0;
+      first    = NEVER;
+      last     = 0;
+      first_ns = 0.0;
+      last_ns  = 0.0;
+      for (int t = 0; t < PATCHES; t++) begin
+        phase_start_ns = phase_end_ns[t][k] - real'(phase_length[t][k]) * core_period;
+        if (phase_start_ns < start_ns || phase_end_ns[t][k] > end_ns)
+          complete = 1'b0;
+        total += phase_length[t][k];
+        if (phase_end[t][k] - phase_length[t][k] < first) begin
+          first    = phase_end[t][k] - phase_length[t][k];
+          first_ns = phase_start_ns;
+        end
+        if (phase_end[t][k] > last) begin
+          last    = phase_end[t][k];
+          last_ns = phase_end_ns[t][k];
+        end
+      end
+      if (complete && (best_round < 0 || total > best_total ||
+                       (total == best_total && last - first < best_span))) begin
+        best_round    = k;
+        best_total    = total;
+        best_span     = last - first;
+        best_start_ns = first_ns;
+        best_end_ns   = last_ns;
+      end
+    end
+
+    if (best_round < 0) begin
+      fail($sformatf("no round with a phase in every tile lies within %0.0f to %0.0f ns", start_ns, end_ns));
+      return;
+    end
+    $display("NOTE peak round %0d: %0d decoding cycles over the tiles in %0d cycles",
+             best_round, best_total, best_span);
+    $display("FIGURE peak_start_ns %0d", longint'($floor(best_start_ns)));
+    $display("FIGURE peak_end_ns %0d", longint'($ceil(best_end_ns)));
+    $display("FIGURE peak_decode_cycles %0d", best_total);
+  endfunction
 
   task automatic test_traffic();
     load_case("traffic");
@@ -2043,3 +2187,43 @@ module qdec_tb;
   end
 
 endmodule
+
+// ===========================================================================
+// Decode phase probe, bound into every tile
+// ===========================================================================
+
+module qdec_tb_phase_probe (
+  input logic        phase_done,
+  input logic [11:0] phase_cycles
+);
+
+  int   tile      = -1;
+  logic last_done = 1'b0;
+
+  // Tile number from the instance name, dut.u_tile0 to dut.u_tile7
+  initial begin : attach
+    string path;
+    string prefix;
+    prefix = "qdec_tb.dut.u_tile";
+    path   = $sformatf("%m");
+    if (path.len() > prefix.len() + 1 && path.substr(0, prefix.len() - 1) == prefix &&
+        path.getc(prefix.len()) >= 8'h30 && path.getc(prefix.len()) <= 8'h37 &&
+        path.getc(prefix.len() + 1) == 8'h2E)
+      tile = int'(path.getc(prefix.len())) - 8'h30;
+    qdec_tb.attach_probe(tile, path);
+  end
+
+  // The tile clock is gated, so the ports are read at the falling edge of
+  // the core clock, and a phase is taken once, at the rise of its pulse
+  always @(negedge qdec_tb.core_clk) begin : watch
+    if (phase_done === 1'b1 && last_done !== 1'b1)
+      qdec_tb.note_phase(tile, int'(phase_cycles));
+    last_done = phase_done;
+  end
+
+endmodule
+
+bind qdec_tile qdec_tb_phase_probe u_tb_phase_probe (
+  .phase_done   (phase_done),
+  .phase_cycles (phase_cycles)
+);
