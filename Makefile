@@ -177,22 +177,45 @@ $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.def $(TILE_FINAL)/qdec_tile.
 	$(call stage_report,TILE,6_final,$(TILE_RESULTS)/6_final.spef,5_2_* 5_3_* 6_*,routed)
 	$(call picture,$(TILE_FINAL)/qdec_tile.def,$(TILE_FINAL)/qdec_tile.png)
 
-# Abstract and timing views of the routed tile, a session a corner
+# Stand-alone constraints of each mode, then abstract and timing views of the
+# routed tile, a session a corner and mode. The functional views keep their
+# plain names, which the top's flow and sign-off read.
 VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
 view_libs     = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(if $(filter ff,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+view_file     = $(1)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+
+# $(call handoff_sdc,LEVEL,CELL,MODE,BLOCK_LIBS): the SDC of one mode with the
+# sign-off helper resolved at SS, and a copy without driving cells for views.
+# A level's constraints/CELL_handoff_MODE.sdc is read after the sign-off one.
+handoff_sources = constraints/$(1)_$(2).sdc $(wildcard constraints/$(1)_handoff_$(2).sdc)
+handoff_sdc = HANDOFF_MODE=$(3) HANDOFF_CORNER=ss HANDOFF_LIBS='$(SLOW_LIBS) $(4)' \
+	LAYOUT_DB=$($(1)_RESULTS)/6_final.odb LAYOUT_SPEF=$($(1)_RESULTS)/6_final.spef \
+	HANDOFF_SOURCES='$(call handoff_sources,$(2),$(3))' HANDOFF_SDC=$($(1)_VIEWS)/$(2)_$(3).sdc \
+	HANDOFF_ARRIVAL=$($(1)_VIEWS)/$(2)_$(3)_arrival.csv \
+	$(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $($(1)_VIEWS)/$(3)_sdc.log 2>&1 && \
+	grep -v set_driving_cell $($(1)_VIEWS)/$(2)_$(3).sdc > $($(1)_VIEWS)/$(2)_$(3)_views.sdc
+
+# $(call block_view,LEVEL,CELL,MODE,CORNER,BLOCK_LIBS)
+block_view = LAYOUT_DB=$($(1)_RESULTS)/6_final.odb LAYOUT_SPEF=$($(1)_RESULTS)/6_final.spef \
+	VIEW_SDC=$($(1)_VIEWS)/$(2)_$(3)_views.sdc VIEW_LIBS='$(call view_libs,$(4)) $(5)' \
+	VIEW_LIB=$($(1)_VIEWS)/$(call view_file,$(2),$(3),$(4)) \
+	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $($(1)_VIEWS)/$(3)_$(4).log 2>&1
+
+TILE_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_tile,$(mode)))
+TILE_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                    $(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner))))
 
 $(TILE_STAMPS)/views.sum: $(TILE_FINAL)/qdec_tile.def FORCE
-	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) \
-	  flow/scripts/block_views.tcl flow/scripts/tile_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_VIEW_SDCS) \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/tile_lef.tcl, \
+	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
 	@mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell $(TILE_SDC) > $(TILE_VIEWS)/qdec_tile_views.sdc
-	$(foreach corner,$(VIEW_CORNERS), \
-	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb LAYOUT_SPEF=$(TILE_RESULTS)/6_final.spef \
-	VIEW_SDC=$(TILE_VIEWS)/qdec_tile_views.sdc VIEW_CORNER=$(corner) \
-	VIEW_LIBS='$(call view_libs,$(corner))' VIEW_DIR=$(TILE_VIEWS) \
-	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $(TILE_VIEWS)/$(corner).log 2>&1 &&) true
+	$(foreach mode,$(VIEW_MODES),$(call handoff_sdc,TILE,qdec_tile,$(mode)) &&) true
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call block_view,TILE,qdec_tile,$(mode),$(corner)) &&)) true
 	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/tile_lef.tcl > $(TILE_VIEWS)/lef.log 2>&1
 
@@ -347,21 +370,24 @@ HANDOFF_STAMP := $(HANDOFF_DIR).sum
 views-top: $(TOP_VIEWS)/qdec_top.lef
 handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 
-# Abstract and timing views of the routed top, a session a corner, with the
-# tiles timed by their own view of the same corner
+# Stand-alone constraints of each mode, then abstract and timing views of the
+# routed top, a session a corner and mode, with the tiles timed by their own
+# view of the same corner and mode
+TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_top,$(mode)))
+TOP_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                   $(TOP_VIEWS)/$(call view_file,qdec_top,$(mode),$(corner))))
+
 $(TOP_STAMPS)/views.sum: $(TOP_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
-	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) \
-	  $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/qdec_tile_$(corner).lib) \
-	  flow/scripts/block_views.tcl flow/scripts/top_lef.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
+	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
 	@mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/qdec_top_views.sdc
-	$(foreach corner,$(VIEW_CORNERS), \
-	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
-	VIEW_SDC=$(TOP_VIEWS)/qdec_top_views.sdc VIEW_CORNER=$(corner) \
-	VIEW_LIBS='$(call view_libs,$(corner)) $(TILE_VIEWS)/qdec_tile_$(corner).lib' VIEW_DIR=$(TOP_VIEWS) \
-	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $(TOP_VIEWS)/$(corner).log 2>&1 &&) true
+	$(foreach mode,$(VIEW_MODES), \
+	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner))) &&)) true
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
 

@@ -1,11 +1,12 @@
 # ============================================================================
-# block_views.tcl : Timing view of a routed block, one corner
+# block_views.tcl : Timing view of a routed block, one corner and mode
 # ============================================================================
 
-# One corner a session: with several loaded, the fast view would get the
-# slow clock-to-output and hide hold misses at the next level. The SDC has
-# no driving cells, which the model would count into every arc.
-set corner $::env(VIEW_CORNER)
+# One corner and one mode a session: with several corners loaded, the fast
+# view would get the slow clock-to-output and hide hold misses at the next
+# level. The SDC has no driving cells, which the model would count into
+# every arc.
+set view $::env(VIEW_LIB)
 
 # Cells first, then the views of any hardened blocks inside, of this corner
 foreach library $::env(VIEW_LIBS) {
@@ -16,11 +17,9 @@ read_spef $::env(LAYOUT_SPEF)
 
 set cell [[ord::get_db_block] getName]
 
-# The clock tree is built, so the arcs carry its insertion delay, and port
-# delays count from the registers' mean latency
-set ::clock_tree_built 1
+# The clock tree is built, so the arcs carry its insertion delay. The
+# hand-off SDC names the reference pins of its port delays itself.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${cell}_${corner} -cell_name $cell \
-    $::env(VIEW_DIR)/${cell}_${corner}.lib
+write_timing_model -library_name [file rootname [file tail $view]] -cell_name $cell $view
