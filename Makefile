@@ -392,26 +392,47 @@ $(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
 	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
 
 # Files for chip integration. The extracted parasitics are renamed after
-# their level; everything else keeps its name.
-HANDOFF_COPIES := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
-                  $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/qdec_tile_$(corner).lib) \
-                  constraints/qdec_tile_func.sdc constraints/qdec_tile_shift.sdc \
-                  $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.v $(TOP_VIEWS)/qdec_top.lef \
-                  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/qdec_top_$(corner).lib) \
-                  constraints/qdec_top_func.sdc constraints/qdec_top_shift.sdc
-HANDOFF_NAMES  := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef
+# their level; everything else keeps its name. The table of clock arrivals
+# gathers the pins that the constraints count from.
+HANDOFF_COPIES   := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
+                    $(TILE_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode).sdc) \
+                    $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.v $(TOP_VIEWS)/qdec_top.lef \
+                    $(TOP_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode).sdc)
+HANDOFF_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode)_arrival.csv) \
+                    $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode)_arrival.csv)
+HANDOFF_TABLE    := qdec_clock_arrival.csv
+HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(HANDOFF_TABLE)
+
+# Each set is timed alone in OpenSTA, level, mode and corner a session, and
+# held to the sign-off record; --negative breaks a copy that must fail
+HANDOFF_CHECK := build/handoff_check
+CHECK_JOBS    ?= 4
+check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv \
+                 --work $(HANDOFF_CHECK) --jobs $(CHECK_JOBS) \
+                 --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
 $(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
                   $(TOP_FINAL)/qdec_top.gds $(TOP_VIEWS)/qdec_top.lef FORCE
-	$(call stamp,$(HANDOFF_COPIES) $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,$(HANDOFF_NAMES))
+	$(call stamp,$(HANDOFF_COPIES) $(HANDOFF_ARRIVALS) $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef \
+	  scripts/check_handoff.py runs/signoff.csv,$(HANDOFF_NAMES))
 
+# The manifest is written only once the set passes its check
 $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_tile.spef
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
+	awk 'FNR > 1 || NR == 1' $(HANDOFF_ARRIVALS) > $(HANDOFF_DIR)/$(HANDOFF_TABLE)
+	$(call check_handoff)
 	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
+
+.PHONY: check-handoff
+
+check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
+	cd $(HANDOFF_DIR) && sha256sum --quiet -c $(<F)
+	$(call check_handoff)
+	$(call check_handoff,--negative)
 
 # ----------------------------------------------------------------------------
 # Pictures
