@@ -12,39 +12,52 @@ Cumnock-QDEC integration notes
 ``make handoff`` gathers the views of the routed tile and the routed block
 into build/handoff, with a manifest of their SHA-256 sums that
 ``sha256sum -c MANIFEST.sha256`` checks in that folder. A stage is redone
-only when the content of its inputs changes. The files are listed below.
+only when the content of its inputs changes. The manifest is written only
+after the set has passed its own timing check (section 6). The files are
+listed below.
 
 .. table:: Hand-off files
 
-   =========================  ==========================================  ==========================================
-   File                       Content                                     Made by
-   =========================  ==========================================  ==========================================
-   ``qdec_top.gds``           Block layout, the eight tiles merged in     Layout flow, stream-out of the top
-   ``qdec_top.lef``           Block abstract                              flow/scripts/top_lef.tcl
-   ``qdec_top.v``             Routed block netlist, tiles as instances    Layout flow, final netlist
-   ``qdec_top.spef``          Block parasitics, tiles excluded            Layout flow, extraction
-   ``qdec_top_ss.lib``        Block timing view, SS                       flow/scripts/block_views.tcl
-   ``qdec_top_tt.lib``        Block timing view, TT                       flow/scripts/block_views.tcl
-   ``qdec_top_ff.lib``        Block timing view, FF                       flow/scripts/block_views.tcl
-   ``qdec_top_func.sdc``      Block constraints, functional mode          Written by hand
-   ``qdec_top_shift.sdc``     Block constraints, scan shift mode          Written by hand
-   ``qdec_tile.gds``          Tile layout                                 Layout flow, stream-out of the tile
-   ``qdec_tile.lef``          Tile abstract, as the block uses it         flow/scripts/tile_lef.tcl
-   ``qdec_tile.v``            Routed tile netlist                         Layout flow, final netlist
-   ``qdec_tile.spef``         Tile parasitics                             Layout flow, extraction
-   ``qdec_tile_ss.lib``       Tile timing view, SS                        flow/scripts/block_views.tcl
-   ``qdec_tile_tt.lib``       Tile timing view, TT                        flow/scripts/block_views.tcl
-   ``qdec_tile_ff.lib``       Tile timing view, FF                        flow/scripts/block_views.tcl
-   ``qdec_tile_func.sdc``     Tile constraints, functional mode           Written by hand
-   ``qdec_tile_shift.sdc``    Tile constraints, scan shift mode           Written by hand
-   ``MANIFEST.sha256``        SHA-256 sum of every file above             ``make handoff``
-   =========================  ==========================================  ==========================================
+   ===========================  ==========================================  ==========================================
+   File                         Content                                     Made by
+   ===========================  ==========================================  ==========================================
+   ``qdec_top.gds``             Block layout, the eight tiles merged in     Layout flow, stream-out of the top
+   ``qdec_top.lef``             Block abstract                              flow/scripts/top_lef.tcl
+   ``qdec_top.v``               Routed block netlist, tiles as instances    Layout flow, final netlist
+   ``qdec_top.spef``            Block parasitics, tiles excluded            Layout flow, extraction
+   ``qdec_top_ss.lib``          Block timing view, func, SS                 flow/scripts/block_views.tcl
+   ``qdec_top_tt.lib``          Block timing view, func, TT                 flow/scripts/block_views.tcl
+   ``qdec_top_ff.lib``          Block timing view, func, FF                 flow/scripts/block_views.tcl
+   ``qdec_top_shift_ss.lib``    Block timing view, shift, SS                flow/scripts/block_views.tcl
+   ``qdec_top_shift_tt.lib``    Block timing view, shift, TT                flow/scripts/block_views.tcl
+   ``qdec_top_shift_ff.lib``    Block timing view, shift, FF                flow/scripts/block_views.tcl
+   ``qdec_top_func.sdc``        Block constraints, functional mode          flow/scripts/handoff_sdc.tcl
+   ``qdec_top_shift.sdc``       Block constraints, scan shift mode          flow/scripts/handoff_sdc.tcl
+   ``qdec_tile.gds``            Tile layout                                 Layout flow, stream-out of the tile
+   ``qdec_tile.lef``            Tile abstract, as the block uses it         flow/scripts/tile_lef.tcl
+   ``qdec_tile.v``              Routed tile netlist                         Layout flow, final netlist
+   ``qdec_tile.spef``           Tile parasitics                             Layout flow, extraction
+   ``qdec_tile_ss.lib``         Tile timing view, func, SS                  flow/scripts/block_views.tcl
+   ``qdec_tile_tt.lib``         Tile timing view, func, TT                  flow/scripts/block_views.tcl
+   ``qdec_tile_ff.lib``         Tile timing view, func, FF                  flow/scripts/block_views.tcl
+   ``qdec_tile_shift_ss.lib``   Tile timing view, shift, SS                 flow/scripts/block_views.tcl
+   ``qdec_tile_shift_tt.lib``   Tile timing view, shift, TT                 flow/scripts/block_views.tcl
+   ``qdec_tile_shift_ff.lib``   Tile timing view, shift, FF                 flow/scripts/block_views.tcl
+   ``qdec_tile_func.sdc``       Tile constraints, functional mode           flow/scripts/handoff_sdc.tcl
+   ``qdec_tile_shift.sdc``      Tile constraints, scan shift mode           flow/scripts/handoff_sdc.tcl
+   ``qdec_clock_arrival.csv``   Reference pins of the port delays, with     flow/scripts/handoff_sdc.tcl
+                                their SS clock arrival
+   ``MANIFEST.sha256``          SHA-256 sum of every file above             ``make handoff``
+   ===========================  ==========================================  ==========================================
 
-Each timing view is written in a session of its own corner, from the
-functional SDC without its driving cells, with the routed database and its
-SPEF, and the block's views time the tiles by the tile's view of the same
-corner. ``qdec_top.gds`` holds the tiles' layout as well. The tile's own
-files serve a flat timing or verification run of the block.
+The SDC files are generated from the routed layout and the sign-off
+constraints in constraints/, as section 4 describes, and read no other
+file. Each timing view is written in a session of its own corner and mode,
+from the hand-off SDC of that mode without its driving cells, with the
+routed database and its SPEF, and the block's views time the tiles by the
+tile's view of the same corner and mode. ``qdec_top.gds`` holds the tiles'
+layout as well. The tile's own files serve a flat timing or verification
+run of the block.
 
 Unless stated otherwise, figures in this document were measured on the
 layouts of run 11 (tile, commit 9efde10) and run 15 (block, commit
@@ -112,10 +125,7 @@ freeze).
 4 Clocks and modes
 ==================
 
-The clocks are listed below with the modes that use them. The SDC files
-take every port budget from the mean clock arrival at the block's own
-registers, which the sign-off command's SDC helper computes, so the chip's
-timing session must source the same helper.
+The clocks are listed below with the modes that use them.
 
 .. table:: Clocks and modes
 
@@ -128,9 +138,16 @@ timing session must source the same helper.
                                                         ``scan_session`` static
    ============  ===========  ========================  =====================================
 
-The timing views cover the functional mode only. Shift-mode timing at the
-chip needs the netlist, the SPEF and ``qdec_top_shift.sdc``. In the views
-the setup and hold checks at the inputs carry the block's derates of 0.95
+The hand-off SDC files and timing views cover both modes. The block's
+shift files time every shift session at once. Sign-off times shift in
+session 0, in which the gates of tiles 3 to 7 are closed, so their chains
+and the staging registers that they feed go untimed there. The hand-off
+shift constraints therefore leave ``scan_session`` free, with the scan
+ports' budget, so that every tile gate passes ``scan_clk``. They are
+generated from ``qdec_top_shift.sdc`` and ``qdec_top_handoff_shift.sdc``
+in constraints/.
+
+In the views the setup and hold checks at the inputs carry the block's derates of 0.95
 and 1.05, but the clock-to-output arcs and the insertion delays do not.
 With the same derates applied at the chip, the SS, TT and FF views agreed
 with flat timing of the same layout within 1.2 ps on all 525 port checks.
@@ -172,6 +189,25 @@ arrival. Minimum delays at every port are 0, so those registers must not
 be clocked earlier than that arrival by more than their own clock-to-output
 and wire.
 
+In the hand-off SDC files each port delay names, with ``-reference_pin``,
+the register clock pin that the sign-off constraints pick near the mean
+arrival at SS. A timing tool then takes the arrival at that pin at every
+corner, from the routed netlist and its SPEF. The pins are listed below
+for the set built at commit da15223, on layouts that reproduced runs 11
+and 19 with the slack of the sign-off record. ``qdec_clock_arrival.csv``
+in each set gives its own.
+
+.. table:: Reference pins of the port delays at SS
+
+   =========  ==========  ==========  =====================================================  ========  =========
+   Level      Mode        Clock       Reference pin                                          Pin (ps)  Mean (ps)
+   =========  ==========  ==========  =====================================================  ========  =========
+   Tile       func/shift  ``clk``     ``round_z_q[39]$_DFF_P_/CLK``                          195.0     195.0
+   Block      func        core_clk    ``u_intake.flush_mid[4]$_DFF_P_/CLK``                  385.9     387.5
+   Block      func        hclk        ``u_ahb_regs.status_malformed[10]$_SDFFE_PP0P_/CLK``   170.3     170.3
+   Block      shift       scan_clk    ``u_output.queue_data[169]$_DFFE_PP_/CLK``             383.2     382.5
+   =========  ==========  ==========  =====================================================  ========  =========
+
 The share of each period that the SDC gives the neighbour, as external
 delay before an input or after an output, is listed below.
 
@@ -185,6 +221,7 @@ delay before an input or after an output, is listed below.
    AHB-Lite, ``hresetn``                   hclk        1,000      0
    ``scan_in``, ``scan_out`` in func       core_clk    333        0
    ``scan_in``, ``scan_out`` in shift      scan_clk    4,000      0
+   ``scan_session`` in the hand-off shift  scan_clk    4,000      0
    ======================================  ==========  =========  ==========
 
 Inputs are assumed driven by ``BUFx4_ASAP7_75t_R``. Outputs drive 5 fF,
@@ -195,3 +232,50 @@ the pin with no hold check, and it must stay low for at least 4
 cycles and be released with ``hclk`` (Cumnock-QDEC specification,
 section 5.3). ``scan_mode`` and
 ``scan_session`` are static.
+
+6 Hand-off check
+================
+
+``make handoff`` times the copied set before it writes the manifest, and
+``make check-handoff`` checks the manifest, times the set again and then
+runs a negative case. scripts/check_handoff.py starts a fresh OpenSTA
+session for each level, mode and corner, which reads only the set's
+netlist, SPEF and SDC and the kit's Liberty, and at the block also the
+tile's view of the same mode and corner. It fails on any of the faults
+below.
+
+- A line of an SDC file that is not a plain SDC command on named objects
+  (a ``source``, a variable, an environment or file reference)
+- A constraint warning while the SDC is read, such as a name that matches
+  nothing
+- An unconstrained endpoint, or an input without delay that no
+  ``set_max_delay`` bounds (``check_setup``)
+- A loaded driver without parasitics, or a session that ends early
+- Worst setup or hold slack of a level, over its modes and corners, more
+  than 2% of the period from runs/signoff.csv
+
+OpenSTA passes no clock edge through a clock gate whose enable is held at 1
+by case analysis, although sign-off and the router time the registers
+behind it. The session therefore sets such enables to unknown and leaves
+them out of the endpoint count. The negative case breaks a copy of the
+tile's functional SDC in three ways (``round_valid`` renamed, the input
+delay of ``corr_ready`` removed, 60 ps more setup uncertainty), and each
+fault must be reported.
+
+The set built at commit da15223 passed, with the slacks below against the
+sign-off record (2% of 833.333 ps is 16.7 ps).
+
+.. table:: Hand-off check against the sign-off record
+
+   =========  =====  =============  ===========  ===========
+   Level      Check  Set (ps)       Record (ps)  Difference
+   =========  =====  =============  ===========  ===========
+   Tile       Setup  86.0 (SS)      93.5         -7.5
+   Tile       Hold   12.1 (FF)      11.6         +0.5
+   Block      Setup  30.2 (SS)      38.2         -8.0
+   Block      Hold   16.2 (FF)      15.5         +0.7
+   =========  =====  =============  ===========  ===========
+
+The set's SPEF is the layout flow's extraction, whereas sign-off extracts
+its own parasitics. Whether that or the timer makes the difference in
+setup was not examined.

@@ -186,6 +186,10 @@ unreset, a changed gate, a figure over its limit, a missing report.
                                utilization
    ==========================  ==========================================================
 
+``make check-handoff``, outside ``make ci``, times the hand-off set alone
+against the sign-off record and breaks a copy that must fail (integration
+notes, section 6).
+
 6 Surviving mutants
 ===================
 
