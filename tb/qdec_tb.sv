@@ -2200,16 +2200,16 @@ module qdec_tb_phase_probe (
   int   tile      = -1;
   logic last_done = 1'b0;
 
-  // Tile number from the instance name, dut.u_tile0 to dut.u_tile7
+  // Tile number from the instance name, dut.u_tile0 to dut.u_tile7. A gate
+  // netlist may prefix the instance name, so the last "tileN." counts.
   initial begin : attach
     string path;
-    string prefix;
-    prefix = "qdec_tb.dut.u_tile";
-    path   = $sformatf("%m");
-    if (path.len() > prefix.len() + 1 && path.substr(0, prefix.len() - 1) == prefix &&
-        path.getc(prefix.len()) >= 8'h30 && path.getc(prefix.len()) <= 8'h37 &&
-        path.getc(prefix.len() + 1) == 8'h2E)
-      tile = int'(path.getc(prefix.len())) - 8'h30;
+    path = $sformatf("%m");
+    for (int i = path.len() - 6; i >= 0; i--)
+      if (tile < 0 && path.substr(i, i + 3) == "tile" &&
+          path.getc(i + 4) >= 8'h30 && path.getc(i + 4) <= 8'h37 &&
+          path.getc(i + 5) == 8'h2E && path.substr(0, 11) == "qdec_tb.dut.")
+        tile = int'(path.getc(i + 4)) - 8'h30;
     qdec_tb.attach_probe(tile, path);
   end
 
