@@ -9,16 +9,19 @@ design  = "designs/qdec_tile.json"
 [vars]
 power_mode     = "func"
 power_workload = "test=workload"
-power_from     = "workload_start_ns"
-power_to       = "workload_end_ns"
+power_from     = "peak_start_ns"
+power_to       = "peak_end_ns"
+power_corner   = "SS"
 
 [files]
 synth = "build/tile/synth/qdec_tile.v"
 def   = "build/tile/final/qdec_tile.def"
 gds   = "build/tile/final/qdec_tile.gds"
 
-# Power and drop, averaged over the workload's window
+# Power and drop over the workload's busiest round, at the corner of the
+# specification's targets
 [power]
+corner   = "$power_corner"
 mode     = "$power_mode"
 workload = "$power_workload"
 from_ns  = "$power_from"

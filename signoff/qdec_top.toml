@@ -12,8 +12,9 @@ patience = 4
 [vars]
 power_mode     = "func"
 power_workload = "test=workload"
-power_from     = "workload_start_ns"
-power_to       = "workload_end_ns"
+power_from     = "peak_start_ns"
+power_to       = "peak_end_ns"
+power_corner   = "SS"
 power_file     = "signoff/qdec_top_bumps.toml"
 
 [files]
@@ -21,8 +22,10 @@ synth = "build/top/synth/qdec_top.v"
 def   = "build/top/final/qdec_top.def"
 gds   = "build/top/final/qdec_top.gds"
 
-# Power and drop, averaged over the workload's window
+# Power and drop over the workload's busiest round, at the corner of the
+# specification's targets
 [power]
+corner   = "$power_corner"
 mode     = "$power_mode"
 workload = "$power_workload"
 from_ns  = "$power_from"
