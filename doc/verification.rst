@@ -89,9 +89,11 @@ except where a run paces them.
                                link scenario, because the tile's sign-off judges tile 0 alone,
                                and the other patches take a share each.
    ``overload``    overload,   Every round back to back, which must stall ``syn_ready`` and
-                   traffic     lose nothing. The traffic case then follows at the normal rate
-                               with no stall. Flushed patches whose last raw bits are 0 are in
-                               their reset state, so no reset is needed between the cases.
+                   traffic     lose nothing. The traffic case then follows, its first W + 2
+                               rounds of each patch at the normal rate with no stall, and the
+                               rest back to back. Flushed patches whose last raw bits are 0
+                               are in their reset state, so no reset is needed between the
+                               cases.
    ``malformed``   traffic     Spare bits set, a lone last beat, a first beat followed by a
                                beat of another patch, by a last beat of another patch and by a
                                round of its own patch, and a round for a disabled patch.

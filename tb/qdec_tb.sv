@@ -1568,6 +1568,12 @@ module qdec_tb;
     wait_ns(200.0);
     load_case("traffic");
     begin_case();
+
+    // Normal rate through the first messages of every patch, then the rest
+    // back to back. The workload keeps the normal rate over its whole stream.
+    for (int p = 0; p < PATCHES; p++)
+      if (patch_limit[p] > WINDOW + 2)
+        patch_limit[p] = WINDOW + 2;
     pace_mode    = PACE_PERIOD;
     pace_base    = cycle + 8;
     stall_cycles = 0;
@@ -1577,6 +1583,10 @@ module qdec_tb;
     $display("RESULT overload recovery stall_cycles %0d", stall_cycles);
     if (stall_cycles != 0)
       fail($sformatf("%0d stall cycles at the normal rate after the overload", stall_cycles));
+    for (int p = 0; p < PATCHES; p++)
+      patch_limit[p] = patch_entries[p];
+    pace_mode = PACE_BURST;
+    drive_case();
     finish_case(1'b0);
   endtask
 
