@@ -509,11 +509,17 @@ LEVEL_LEFS     := $(TECH_LEF) $(CELL_LEFS)
 
 .PHONY: function-tile function-top early-tile early-top check-floorplan check-placed check-routed ci
 
+# Each partial run has a folder of its own, since a run empties its folder
+FUNCTION_TILE_CORES ?= 4
+FUNCTION_TOP_CORES  ?= 6
+
 function-tile:
-	$(SIGNOFF) run signoff/qdec_tile.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/qdec_tile.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_TILE_CORES) \
+	  --out build/function/qdec_tile
 
 function-top:
-	$(SIGNOFF) run signoff/qdec_top.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/qdec_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_TOP_CORES) \
+	  --out build/function/qdec_top
 
 early-tile: $(TILE_PLACED)
 	$(SIGNOFF) run signoff/qdec_tile.toml --early $(TILE_PLACED)
@@ -586,9 +592,22 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 	$(MAKE) -j4 check-clocks
 
 # Landing checks, cheapest first
-ci: model final-tile views-tile final-top check-floorplan check-placed check-routed equiv-tile equiv-top \
-    check-scan-tile check-scan-top check-reset-x early-tile early-top function-tile function-top
-	$(MAKE) -j4 check-clocks
+# Landing checks. The function checks need no layout, so they run beside
+# the layout flow, and the checks of the routed levels run side by side
+# once both are built.
+LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
+                 check-scan-top check-reset-x early-tile early-top check-clocks
+
+.PHONY: ci-function ci-layout
+
+ci: model
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j2 function-tile function-top
+
+ci-layout: final-tile views-tile final-top
+	$(MAKE) -j4 $(LAYOUT_CHECKS)
 
 # Scan shift and four-state reset checks
 include tools/dft.mk
