@@ -550,7 +550,7 @@ check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
 
 CLOCKS_BUILD   := build/clocks
 FLAT_THREADS   ?= 1
-FLAT_SESSIONS  := func shift0 shift1 shift2
+FLAT_SESSIONS  := func shift0
 FLAT_SUMMARIES := $(foreach corner,ss ff,$(foreach session,$(FLAT_SESSIONS),$(CLOCKS_BUILD)/flat_$(corner)_$(session).txt))
 CLOCK_LEFS     := $(LEVEL_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(TILE_VIEWS)/qdec_tile.lef
 

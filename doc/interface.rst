@@ -307,10 +307,8 @@ used again.
    =======  ==========
    Session  Tiles
    =======  ==========
-   0        0, 1, 2
-   1        3, 4, 5
-   2        6, 7
-   3 to 7   none
+   0        0 to 7
+   1 to 7   none
    =======  ==========
 
 The table is sized from measured shift power in the specification

@@ -34,12 +34,13 @@ module qdec_test_ctrl
   output logic [31:0]        hrdata
 );
 
-  // Tiles whose clocks run in shift, by session, bit p for tile p. Three
-  // tiles and the spine are the most that shift under the functional peak.
+  // Tiles whose clocks run in shift, by session, bit p for tile p. All
+  // eight tiles and the spine shift under the functional peak of the
+  // busiest decode round.
   localparam logic [PATCHES-1:0] SHIFT_TILES [8] = '{
-    8'b0000_0111,
-    8'b0011_1000,
-    8'b1100_0000,
+    8'b1111_1111,
+    8'b0000_0000,
+    8'b0000_0000,
     8'b0000_0000,
     8'b0000_0000,
     8'b0000_0000,

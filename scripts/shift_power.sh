@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/shiftpower}
 BUMPS=${BUMPS:-build/top/reports/asap7/qdec_top/base/bumps.txt}
-SESSIONS="0 1 2"
+SESSIONS="0"
 TOP_RUNS=${TOP_RUNS:-4}
 
 # Shift runs hold one session for a window of random shift data. The core

@@ -14,7 +14,7 @@ TILES = 8
 TILE_CHAIN = 1122
 
 # Tiles whose clocks run in each session of the present RTL table
-RTL_SESSIONS = [(0, 1, 2), (3, 4, 5), (6, 7)]
+RTL_SESSIONS = [tuple(range(8))]
 
 
 def read_run(folder):

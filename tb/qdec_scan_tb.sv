@@ -14,7 +14,7 @@ module qdec_scan_tb;
 `ifdef QDEC_SCAN_TOP
   localparam int CHAINS         = 34;
   localparam int SESSIONS       = 8;
-  localparam int UNLOAD_PASSES  = 3;
+  localparam int UNLOAD_PASSES  = 1;
   localparam int OWN_FIRST      = 32;
 `else
   localparam int CHAINS         = 4;
@@ -139,7 +139,7 @@ module qdec_scan_tb;
 `ifdef QDEC_SCAN_TOP
     if (chain >= SPINE_FIRST)
       return 1'b1;
-    return session < 3 && chain / (3 * TILE_CHAINS) == session;
+    return session == 0;
 `else
     return 1'b1;
 `endif
