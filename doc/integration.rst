@@ -68,34 +68,57 @@ not measured again for this document.
 2 Outline and pins
 ==================
 
-The block is 347.058 x 177.12 um. The tiles are 77.76 um square, in two
-rows of four at a column pitch of 89.76 um, with tiles 0 to 3 at y = 0 in
-R0 and tiles 4 to 7 at y = 99.36 um mirrored about the x axis, so that a
-spine of 21.6 um runs between them. The 332 signal pins lie on the die
-edges as listed below.
+The block is 338.418 x 172.8 um. The tiles are 75.6 um square, in two rows
+of four at a column pitch of 87.6 um (x = 0, 87.6, 175.2 and 262.8 um),
+with 12.0 um channels between the columns. Tiles 0 to 3 are placed at
+y = 0 in R0 and tiles 4 to 7 at y = 97.2 um mirrored about the x axis, so
+that a spine of 21.6 um runs between them, from y = 75.6 to 97.2 um. The
+width is rounded up to a whole number of 0.054 um sites, which leaves
+0.018 um east of tiles 3 and 7. The figures of this section and the next
+are from the routed layouts of run 20 (tile) and run 24 (block) of the run
+table.
+
+The 332 signal pins lie on the die edges as listed below. Spans are
+between the centre lines of the outermost pins.
 
 .. table:: Pin edges
 
    =====  =====  ==========================================================  ====================
    Edge   Layer  Ports                                                       Span (um)
    =====  =====  ==========================================================  ====================
-   West   M4     ``syn_*`` (70 pins)                                         y 78.78 to 98.22
-   East   M4     ``corr_*`` (70 pins)                                        y 78.78 to 98.22
-   North  M7     AHB-Lite, ``core_clk``, ``hclk``, ``scan_clk``,             x 158.35 to 188.75
+   West   M4     ``syn_*`` (70 pins)                                         y 76.620 to 96.060
+   East   M4     ``corr_*`` (70 pins)                                        y 76.620 to 96.060
+   North  M7     AHB-Lite, ``core_clk``, ``hclk``, ``scan_clk``,             x 154.576 to 184.400
                  ``core_rst_n`` (119 pins)
-   South  M7     ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``,      x 36.88 to 310.16
+   South  M7     ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``,      x 35.792 to 302.608
                  ``scan_session`` (73 pins)
    =====  =====  ==========================================================  ====================
 
 On the south edge each tile column has its chains in a group of 16 pins
-below it (tiles p and p + 4 together), and the test controls and spine
-chains 32 and 33 sit at x 172.43 to 174.29 um. The pins are 0.4 um deep,
-on the block's M4 and M7 tracks (pitches 0.048 and 0.064 um from the
-platform's track offsets). Placed at an origin on a 0.192 um grid, the
-block keeps its pins on the chip's tracks. A trial route of all 332 pins
-to the edge of a larger die ended with no violation at an origin of
+centred below it (tiles p and p + 4 together), and the test controls and
+the spine's chains 32 and 33 form a group near the middle. The groups are
+listed below from west to east.
+
+.. table:: South edge groups
+
+   ========  =============================================================  ====================
+   Group     Ports                                                          Span (um)
+   ========  =============================================================  ====================
+   Column 0  ``scan_in``, ``scan_out`` [3:0] and [19:16]                    x 35.792 to 39.824
+   Column 1  ``scan_in``, ``scan_out`` [7:4] and [23:20]                    x 123.408 to 127.440
+   Middle    ``scan_mode``, ``scan_en``, ``scan_session``,                  x 168.080 to 170.320
+             ``scan_in``, ``scan_out`` [32] and [33]
+   Column 2  ``scan_in``, ``scan_out`` [11:8] and [27:24]                   x 210.960 to 214.992
+   Column 3  ``scan_in``, ``scan_out`` [15:12] and [31:28]                  x 298.576 to 302.608
+   ========  =============================================================  ====================
+
+The pins are 0.4 um deep, on the block's M4 and M7 tracks (pitches 0.048
+and 0.064 um from the platform's track offsets). Placed at an origin on a
+0.192 um grid, the block keeps its pins on the chip's tracks. A trial
+route of all 332 pins to the edge of a larger die, made on the former
+347.058 um outline, ended with no violation at an origin of
 (40.32, 40.32) um, and with no access to the 140 M4 pins at (40, 40) um.
-Only R0 was tried.
+Only R0 was tried, and the trial was not repeated on the present outline.
 
 The abstract blocks M1 to M7 over the whole block, with a window 0.1 um
 around each pin on its own layer. Wires of other nets that pass through a
@@ -108,19 +131,44 @@ antenna figures.
 
 The block has one supply pair, VDD and VSS, at the kit's nominal 0.63 V
 (SS), 0.70 V (TT) and 0.77 V (FF). Bumps of 16 um alternate between VDD
-and VSS on a 50 um array of 7 columns and 4 rows, centred on the block,
-the first at (23.529, 13.56) um with VDD. Each bump column has a VDD strap
-1.8 um east of its centre line and a VSS strap 1.8 um west of it on M9.
-Each bump row has a VDD strap 1.8 um north and a VSS strap 1.8 um south of
-it on M8. All are 1.6 um wide and run the full length of the block. The
-chip joins the block only through bumps on these M9 straps. The power grid
-plan gives the joins from the bumps down to the tile straps.
+and VSS on a 50 um array of 7 columns and 4 rows, centred on the block.
+The first bump is centred at (19.209, 11.4) um and carries VDD, and a bump
+carries VDD wherever its column and row add to an even number, 14 bumps
+of each net in all.
+
+M9 and M8 carry a mesh of strap pairs every 12.5 um, a quarter of the bump
+pitch, with VSS as the first strap of each pair. A pair is centred on
+every bump column (M9) and every bump row (M8). On M9 the VSS strap lies
+1.5 um west of a column's centre line and the VDD strap 1.5 um east of
+it, and on M8 the VSS strap lies 1.5 um south of a row's centre line and
+the VDD strap 1.5 um north of it, so both straps of a pair lie under the
+bump. The M9 straps run the full height of the block and the M8 straps
+the full width, and M8 joins M9 at every crossing. The mesh is listed
+below, with the centre lines of its first pair.
+
+.. table:: Block mesh
+
+   =====  ==========  ==========  ========  ==========  ==========  ==========  =====
+   Layer  Direction   Width (um)  Gap (um)  Pitch (um)  VSS (um)    VDD (um)    Pairs
+   =====  ==========  ==========  ========  ==========  ==========  ==========  =====
+   M9     vertical    2.0         1.0       12.5        x 5.209     x 8.209     27
+   M8     horizontal  2.0         1.0       12.5        y 9.9       y 12.9      13
+   =====  ==========  ==========  ========  ==========  ==========  ==========  =====
+
+The chip joins the block only through the bumps, each on the strap of its
+own net in the M9 pair of its column. The power grid plan gives the joins
+from the bumps down to the tile straps.
 
 The drop budget is 1.8% for the block level and 0.6% within a tile
-(Cumnock-QDEC specification, section 8). With the block fed at its bump
-centres, sign-off measured 0.909% at the block (run 19) and 0.022% in the
-tile (run 11) on the functional workload (whole sign-off at the RTL
-freeze).
+(Cumnock-QDEC specification, section 8). Drop is taken at SS over the
+dense workload's busiest round, the decode phases of the round with the
+most decoding. There the block draws 31.363 mW, each tile counted at
+3.276 mW, and drops 0.932% on VDD, its worse rail. The tile draws
+3.276 mW and drops 0.228% on VSS. The block is fed at three points on
+each bump's own M9 strap (at the bump centre and 6 um either side), and
+the tile over its M6 supply pins. The figures are static and come from
+the sign-off power and drop checks alone, in the runs of commit 132caf8
+that the power grid plan names (Cumnock-QDEC power grid, section 7).
 
 4 Clocks and modes
 ==================
