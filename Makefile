@@ -452,6 +452,16 @@ doc-pictures: $(TOP_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
 	convert $(TOP_FINAL)/qdec_top.png -resize 800x -colors 64 -strip doc/images/qdec_top_routed.png
 	convert $(TILE_FINAL)/qdec_tile.png -resize 500x -colors 64 -strip doc/images/qdec_tile_routed.png
 
+# Drop maps of the shift power runs at SS and the top's grid, committed. The
+# target reads the build folders as they stand and builds nothing.
+.PHONY: doc-grid-pictures
+
+doc-grid-pictures:
+	$(foreach run,tile_func tile_shift top_func top_shift0, \
+	  python3 scripts/drop_map.py build/shiftpower/$(run) --supply 0.63 --out doc/images/drop_$(run).png &&) true
+	python3 scripts/grid_picture.py --def $(TOP_FINAL)/qdec_top.def --tile-def $(TILE_FINAL)/qdec_tile.def \
+	  --bumps $(TOP_REPORTS)/bumps.txt --out doc/images/qdec_top_grid.png
+
 # ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
