@@ -198,6 +198,23 @@ def read_die(run):
     raise MapError(f"{path}: no UNITS and DIEAREA ahead of the components")
 
 
+def read_blocks(run):
+    """Instances of masters outside the standard cell library, with their master."""
+    path = os.path.join(run, "layout", "final.def")
+    blocks, inside = {}, False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                return blocks
+            words = line.split()
+            if words[:1] == ["-"] and len(words) > 2 and "_ASAP7_" not in words[2]:
+                blocks[words[1]] = words[2]
+    raise MapError(f"{path}: no complete COMPONENTS section")
+
+
 def bin_drop(points, net, supply, die, bin_size):
     left, bottom, right, top = die
     columns = max(1, int(math.ceil((right - left) / bin_size)))
@@ -221,14 +238,14 @@ def bin_drop(points, net, supply, die, bin_size):
     tied = np.flatnonzero(drop == drop[order[-1]])
     named = [index for index in tied if not points[index][3].startswith(PHYSICAL)]
     worst = int(named[0] if named else tied[0])
-    return grid, (drop[worst], table[worst, 0], table[worst, 1], points[worst][3])
+    return grid, (drop[worst], table[worst, 0], table[worst, 1], points[worst][3]), (row, column)
 
 
 # ---------------------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------------------
 
-def draw_panel(image, grid, worst, net, die, left, top, scale, full_scale):
+def draw_panel(image, grid, worst, framed, net, die, left, top, scale, full_scale):
     rows, columns = grid.shape
     panel = np.empty((rows, columns, 3), dtype=np.uint8)
     panel[:, :] = GREY
@@ -240,6 +257,12 @@ def draw_panel(image, grid, worst, net, die, left, top, scale, full_scale):
     pick_y = np.minimum((np.arange(height) / height * rows).astype(int), rows - 1)
     image[top:top + height, left:left + width] = panel[pick_y[::-1]][:, pick_x]
     frame_box(image, left - 1, top - 1, left + width + 1, top + height + 1, BLACK)
+    for row, column in framed:
+        x0 = left + int(np.searchsorted(pick_x, column))
+        x1 = left + int(np.searchsorted(pick_x, column, side="right"))
+        y0 = top + height - int(np.searchsorted(pick_y, row, side="right"))
+        y1 = top + height - int(np.searchsorted(pick_y, row))
+        frame_box(image, x0 - 1, y0 - 1, x1 + 1, y1 + 1, BLACK)
 
     # Maximum, ringed in black and white
     drop, x, y, instance = worst
@@ -267,12 +290,16 @@ def draw_scale(image, left, top, height, full_scale):
 def make_map(run, nets, supply, bin_size, width_limit):
     die = read_die(run)
     size = bin_size or max(die[2] - die[0], die[3] - die[1]) / 64.0
-    maps = {}
+    blocks = read_blocks(run)
+    maps, framed = {}, {}
     for net in nets:
         points = read_voltages(os.path.join(run, "ir", f"{net}.voltage.csv"))
         if net == "VDD" and supply is None:
             supply = read_supply(run)
-        maps[net] = bin_drop(points, net, supply, die, size)
+        grid, worst, (rows, columns) = bin_drop(points, net, supply, die, size)
+        maps[net] = grid, worst
+        framed[net] = {(rows[index], columns[index])
+                       for index, point in enumerate(points) if point[3] in blocks}
     full_scale = max(worst[0] for _, worst in maps.values())
     full_scale = full_scale if full_scale > 0 else 1.0
 
@@ -281,7 +308,8 @@ def make_map(run, nets, supply, bin_size, width_limit):
     side_by_side = len(nets) > 1 and die_width < 1.4 * die_height
     across = len(nets) if side_by_side else 1
     down = 1 if side_by_side else len(nets)
-    margin, title, label, scale_width, footer = 10, 28, 22, 62, 22
+    margin, title, label, scale_width = 10, 28, 22, 62
+    footer = 36 if any(framed.values()) else 22
     scale = (width_limit - 2 * margin - scale_width - (across - 1) * margin) / (across * die_width)
     panel_width = int(round(die_width * scale))
     panel_height = int(round(die_height * scale))
@@ -297,9 +325,13 @@ def make_map(run, nets, supply, bin_size, width_limit):
         grid, worst = maps[net]
         left = margin + (index * (panel_width + margin) if side_by_side else 0)
         top = title + label + (0 if side_by_side else index * (label + panel_height + 6))
-        draw_panel(image, grid, worst, net, die, left, top, scale, full_scale)
+        draw_panel(image, grid, worst, framed[net], net, die, left, top, scale, full_scale)
     draw_text(image, f"Bins of {size:.2f} um show their worst pin. Grey bins hold no pin.",
               margin - 1, height - footer + 4, 10, colour=(80, 80, 80))
+    if any(framed.values()):
+        masters = ", ".join(sorted(set(blocks.values())))
+        draw_text(image, f"A block ({masters}) is one node, framed in black.",
+                  margin - 1, height - footer + 18, 10, colour=(80, 80, 80))
     draw_text(image, "scripts/drop_map.py", width - margin, height - footer + 4, 10,
               colour=(80, 80, 80), anchor="right")
     draw_scale(image, width - scale_width + 6, title + label,
