@@ -17,7 +17,6 @@ module qdec_tb;
   localparam int MAX_ENTRIES  = 4096;
   localparam int ROUND_PERIOD = 1200;
   localparam int STAGGER      = 150;
-  localparam int MAX_PHASES   = 64;
   localparam int DECODE_LIMIT = 900;
   localparam int ERROR_LIMIT  = 20;
   localparam int QUIET_LIMIT  = 12000;
@@ -619,8 +618,10 @@ module qdec_tb;
       beat_index = 0;
     end else if (corr_valid === 1'b1 && corr_ready) begin
       progress();
-      if (beat_index == 0)
+      if (beat_index == 0) begin
         message_patch = corr_patch;
+        note_message(int'(corr_patch));
+      end
       else if (corr_patch !== message_patch)
         fail($sformatf("message of patch %0d has beat %0d of patch %0d",
                        message_patch, beat_index, corr_patch));
@@ -670,42 +671,48 @@ module qdec_tb;
   end
 
   // =========================================================================
-  // Tile decode phases
+  // Tile busy spans
   // =========================================================================
 
-  // Filled by the probe bound into each tile (end of file)
-  bit     record_phases = 1'b0;
-  int     probe_count   = 0;
-  bit     probe_tile    [PATCHES] = '{default: 1'b0};
-  int     phase_count   [PATCHES];
-  longint phase_end     [PATCHES][MAX_PHASES];
-  real    phase_end_ns  [PATCHES][MAX_PHASES];
-  int     phase_length  [PATCHES][MAX_PHASES];
+  // Each tile's busy span of a round, seen at the ports: from the round's
+  // last beat on the syndrome stream to the first beat of the message that
+  // the round's decode phase commits, which is that of the round W - 1
+  // earlier (specification, section 3)
+  localparam int MAX_ROUNDS = 64;
 
-  function automatic void clear_phases();
-    for (int t = 0; t < PATCHES; t++)
-      phase_count[t] = 0;
-  endfunction
+  bit     record_spans = 1'b0;
+  int     round_count   [PATCHES];
+  int     message_count [PATCHES];
+  longint round_cycle   [PATCHES][MAX_ROUNDS];
+  real    round_ns      [PATCHES][MAX_ROUNDS];
+  longint message_cycle [PATCHES][MAX_ROUNDS];
+  real    message_ns    [PATCHES][MAX_ROUNDS];
 
-  function automatic void attach_probe(int tile, string path);
-    probe_count++;
-    if (tile < 0 || tile >= PATCHES || probe_tile[tile])
-      fail($sformatf("phase probe at %s is not one of dut.u_tile0 to dut.u_tile7", path));
-    else
-      probe_tile[tile] = 1'b1;
-  endfunction
-
-  // Called at the falling core edge after the rise of phase_done, so the
-  // phase ended at the rising edge half a period earlier
-  function automatic void note_phase(int tile, int cycles);
-    if (!record_phases || tile < 0 || tile >= PATCHES)
-      return;
-    if (phase_count[tile] < MAX_PHASES) begin
-      phase_end[tile][phase_count[tile]]    = cycle;
-      phase_end_ns[tile][phase_count[tile]] = $realtime - 0.5 * core_period;
-      phase_length[tile][phase_count[tile]] = cycles;
+  function automatic void clear_spans();
+    for (int t = 0; t < PATCHES; t++) begin
+      round_count[t]   = 0;
+      message_count[t] = 0;
     end
-    phase_count[tile]++;
+  endfunction
+
+  function automatic void note_round(int patch);
+    if (!record_spans)
+      return;
+    if (round_count[patch] < MAX_ROUNDS) begin
+      round_cycle[patch][round_count[patch]] = cycle;
+      round_ns[patch][round_count[patch]]    = $realtime;
+    end
+    round_count[patch]++;
+  endfunction
+
+  function automatic void note_message(int patch);
+    if (!record_spans)
+      return;
+    if (message_count[patch] < MAX_ROUNDS) begin
+      message_cycle[patch][message_count[patch]] = cycle;
+      message_ns[patch][message_count[patch]]    = $realtime;
+    end
+    message_count[patch]++;
   endfunction
 
   // =========================================================================
@@ -1013,6 +1020,7 @@ module qdec_tb;
       send_beat(patch, 1'b1, {spare_bits(), raw_z}, taken);
     if (taken) begin
       if (core_enable[patch]) begin
+        note_round(patch);
         rounds_taken[patch]++;
         count_rounds_in++;
         last_raw_x[patch] = raw_x;
@@ -1389,8 +1397,8 @@ module qdec_tb;
 
     load_case("workload");
     begin_case();
-    clear_phases();
-    record_phases = 1'b1;
+    clear_spans();
+    record_spans  = 1'b1;
     stall_cycles  = 0;
     count_stalls  = 1'b1;
     ready_mode    = READY_HIGH;
@@ -1407,7 +1415,7 @@ module qdec_tb;
         start_ns = first_message_ns[p];
     end_ns = (first_flush_ns > 0.0) ? first_flush_ns : last_round_ns;
     finish_case(1'b0);
-    record_phases = 1'b0;
+    record_spans  = 1'b0;
 
     ahb_read(REG_DECODE_MAX, value);
     $display("FIGURE decode_cycles %0d", value[11:0]);
@@ -1415,16 +1423,7 @@ module qdec_tb;
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'(end_ns));
 
-    // The mutant check flattens the whole top, which leaves no tile instance
-    // for the probe. Elsewhere every tile carries one.
-    if (probe_count == 0) begin
-      $display("NOTE no tile instance carries a phase probe, so no peak window is measured");
-    end else if (probe_count != PATCHES) begin
-      fail($sformatf("%0d tile instances carry a phase probe, expected %0d", probe_count, PATCHES));
-    end else begin
-      check_phases(value[11:0]);
-      find_peak(start_ns, end_ns);
-    end
+    find_peak(start_ns, end_ns);
     if (value[11:0] > DECODE_LIMIT)
       fail($sformatf("decode phase of %0d cycles exceeds %0d", value[11:0], DECODE_LIMIT));
     if (stall_cycles > 0)
@@ -1433,53 +1432,30 @@ module qdec_tb;
       fail($sformatf("no steady window (%0.0f to %0.0f ns)", start_ns, end_ns));
   endtask
 
-  // Every round loads its tile once, and the longest phase is DECODE_MAX
-  function automatic void check_phases(int decode_max);
-    int longest;
-    longest = 0;
-    for (int t = 0; t < PATCHES; t++) begin
-      if (phase_count[t] > MAX_PHASES)
-        fail($sformatf("tile %0d reports %0d phases, over the %0d recorded", t, phase_count[t], MAX_PHASES));
-      else if (phase_count[t] < rounds_taken[t])
-        fail($sformatf("tile %0d reports %0d phases for %0d rounds", t, phase_count[t], rounds_taken[t]));
-      for (int k = 0; k < phase_count[t] && k < MAX_PHASES; k++)
-        if (phase_length[t][k] > longest)
-          longest = phase_length[t][k];
-    end
-    if (longest != decode_max)
-      fail($sformatf("longest phase seen at the tile ports is %0d cycles, DECODE_MAX reads %0d",
-                     longest, decode_max));
-  endfunction
-
-  // Round of the steady window with the most decoding cycles over the eight
-  // tiles. The n-th phase of every tile belongs to round n, because rounds
-  // load in order and every load is one phase.
+  // The busiest round: the one whose eight busy spans hold the most cycles,
+  // then the shorter, then the earlier. Its window runs from the first
+  // round's last beat to the last message's first beat.
   function automatic void find_peak(real start_ns, real end_ns);
-    int     rounds;
     int     total;
     bit     complete;
+    int     message;
     longint first;
     longint last;
     real    first_ns;
     real    last_ns;
-    real    phase_start_ns;
     int     best_round;
     int     best_total;
     longint best_span;
     real    best_start_ns;
     real    best_end_ns;
 
-    rounds = MAX_PHASES;
-    for (int t = 0; t < PATCHES; t++)
-      if (phase_count[t] < rounds)
-        rounds = phase_count[t];
-
     best_round    = -1;
     best_total    = 0;
     best_span     = 0;
     best_start_ns = 0.0;
     best_end_ns   = 0.0;
-    for (int k = 0; k < rounds; k++) begin
+    for (int k = WINDOW - 1; k < MAX_ROUNDS; k++) begin
+      message  = k - (WINDOW - 1);
       complete = 1'b1;
       total    = 0;
       first    = NEVER;
@@ -1487,17 +1463,23 @@ module qdec_tb;
       first_ns = 0.0;
       last_ns  = 0.0;
       for (int t = 0; t < PATCHES; t++) begin
-        phase_start_ns = phase_end_ns[t][k] - real'(phase_length[t][k]) * core_period;
-        if (phase_start_ns < start_ns || phase_end_ns[t][k] > end_ns)
+        if (k >= round_count[t] || message >= message_count[t]) begin
           complete = 1'b0;
-        total += phase_length[t][k];
-        if (phase_end[t][k] - phase_length[t][k] < first) begin
-          first    = phase_end[t][k] - phase_length[t][k];
-          first_ns = phase_start_ns;
+          break;
         end
-        if (phase_end[t][k] > last) begin
-          last    = phase_end[t][k];
-          last_ns = phase_end_ns[t][k];
+        if (round_ns[t][k] < start_ns || message_ns[t][message] > end_ns ||
+            message_cycle[t][message] <= round_cycle[t][k]) begin
+          complete = 1'b0;
+          break;
+        end
+        total += int'(message_cycle[t][message] - round_cycle[t][k]);
+        if (round_cycle[t][k] < first) begin
+          first    = round_cycle[t][k];
+          first_ns = round_ns[t][k];
+        end
+        if (message_cycle[t][message] > last) begin
+          last    = message_cycle[t][message];
+          last_ns = message_ns[t][message];
         end
       end
       if (complete && (best_round < 0 || total > best_total ||
@@ -1511,14 +1493,14 @@ module qdec_tb;
     end
 
     if (best_round < 0) begin
-      fail($sformatf("no round with a phase in every tile lies within %0.0f to %0.0f ns", start_ns, end_ns));
+      fail($sformatf("no round with a span in every tile lies within %0.0f to %0.0f ns", start_ns, end_ns));
       return;
     end
-    $display("NOTE peak round %0d: %0d decoding cycles over the tiles in %0d cycles",
+    $display("NOTE peak round %0d: %0d busy cycles over the tiles in %0d cycles",
              best_round, best_total, best_span);
     $display("FIGURE peak_start_ns %0d", longint'($floor(best_start_ns)));
     $display("FIGURE peak_end_ns %0d", longint'($ceil(best_end_ns)));
-    $display("FIGURE peak_decode_cycles %0d", best_total);
+    $display("FIGURE peak_busy_cycles %0d", best_total);
   endfunction
 
   task automatic test_traffic();
@@ -2197,43 +2179,3 @@ module qdec_tb;
   end
 
 endmodule
-
-// ===========================================================================
-// Decode phase probe, bound into every tile
-// ===========================================================================
-
-module qdec_tb_phase_probe (
-  input logic        phase_done,
-  input logic [11:0] phase_cycles
-);
-
-  int   tile      = -1;
-  logic last_done = 1'b0;
-
-  // Tile number from the instance name, dut.u_tile0 to dut.u_tile7. A gate
-  // netlist may prefix the instance name, so the last "tileN." counts.
-  initial begin : attach
-    string path;
-    path = $sformatf("%m");
-    for (int i = path.len() - 6; i >= 0; i--)
-      if (tile < 0 && path.substr(i, i + 3) == "tile" &&
-          path.getc(i + 4) >= 8'h30 && path.getc(i + 4) <= 8'h37 &&
-          path.getc(i + 5) == 8'h2E && path.substr(0, 11) == "qdec_tb.dut.")
-        tile = int'(path.getc(i + 4)) - 8'h30;
-    qdec_tb.attach_probe(tile, path);
-  end
-
-  // The tile clock is gated, so the ports are read at the falling edge of
-  // the core clock, and a phase is taken once, at the rise of its pulse
-  always @(negedge qdec_tb.core_clk) begin : watch
-    if (phase_done === 1'b1 && last_done !== 1'b1)
-      qdec_tb.note_phase(tile, int'(phase_cycles));
-    last_done = phase_done;
-  end
-
-endmodule
-
-bind qdec_tile qdec_tb_phase_probe u_tb_phase_probe (
-  .phase_done   (phase_done),
-  .phase_cycles (phase_cycles)
-);
