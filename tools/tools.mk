@@ -28,8 +28,9 @@ endef
 # ----------------------------------------------------------------------------
 
 # The stock flow runs each stage on the router's own binary. Its synthesis
-# step only copies the netlist that synthesis wrote.
-LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# step only copies the netlist that synthesis wrote. Its stages run one
+# after another even under make -j, since each reads the one before.
+LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	NUM_CORES=$(LAYOUT_CORES)
