@@ -38,7 +38,8 @@ LAYOUT_FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of our own, in one session of the router
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash
 
-# Repair settings of the router's own for the top level, read before the
-# repair after the clock tree and before global routing
-TOP_LAYOUT_SETTINGS = LAYOUT_REPAIR_TCL=$(CURDIR)/tools/top_repair.tcl \
+# Settings of the router's own for the top level, read before placement,
+# before the repair after the clock tree and before global routing
+TOP_LAYOUT_SETTINGS = PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/tools/top_place.tcl \
+	LAYOUT_REPAIR_TCL=$(CURDIR)/tools/top_repair.tcl \
 	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_repair.tcl
