@@ -253,7 +253,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_outline.
                          flow/scripts/top_tiles.tcl flow/scripts/scan_replace.tcl \
                          flow/scripts/top_pdn.tcl
 TOP_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
-                         flow/scripts/save_picture.tcl flow/scripts/layer_rc.tcl
+                         flow/scripts/save_picture.tcl flow/scripts/layer_rc.tcl tools/top_place.tcl
 TILE_VIEW_FILES       := $(TILE_VIEWS)/qdec_tile.lef $(TILE_VIEWS)/qdec_tile_ss.lib
 
 .PHONY: synth-top floorplan-top place-top
@@ -602,21 +602,21 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 	$(MAKE) -j4 check-clocks
 
 # Landing checks, cheapest first
-# Landing checks. The function checks need no layout, so they run beside
-# the layout flow, and the checks of the routed levels run side by side
-# once both are built.
+# Landing checks. Once both levels are built, the function checks and the
+# checks of the routed levels run side by side. The mutant check reads the
+# built netlists to set mutants aside, so it must not start before them.
 LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
                  check-scan-top check-reset-x early-tile early-top check-clocks
 
 .PHONY: ci-function ci-layout
 
-ci: model
+ci: model final-tile views-tile final-top
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
 	$(MAKE) -j2 function-tile function-top
 
-ci-layout: final-tile views-tile final-top
+ci-layout:
 	$(MAKE) -j4 $(LAYOUT_CHECKS)
 
 # Scan shift and four-state reset checks
