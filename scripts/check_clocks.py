@@ -21,7 +21,7 @@ TILE_UTILIZATION    = (67.0, 70.0)
 
 TILES          = 8
 CORNERS        = ("ss", "ff")
-SHIFT_SESSIONS = 3
+SHIFT_SESSIONS = 1
 CLOCK_CORNER   = "ss"
 
 # Summary lines: name, count of values, and which of them are numbers
