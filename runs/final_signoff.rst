@@ -97,3 +97,44 @@ their former streams, and the top then caught 27 of 30 and 18 of 20
 again. The tile caught 26 of 30 and 17 of 20 in both runs. Its command
 proved survivor 21 equivalent at a7f98ce and drew mutant 32 in its place
 (verification document, section 6).
+
+4 Sign-off of the closure layouts
+=================================
+
+The outline, repair, grid and session changes of the closure record took
+both levels through the flow again. The tile was signed off whole with
+``--record`` at commit 1e12b67 (run 20, ``make signoff``), and the top at
+commit 422095d (run 25), after a first whole run of the top at 1e12b67
+failed one electrical item, a port without a buffer (closure record,
+section 3). The tile's layout is the same at both commits. The tile's
+own checks ran in ``make signoff`` at 1e12b67. On run 25 at commit
+200b595, flat timing and the clock targets passed (setup +33.0 ps, hold
++4.8 ps at FF in func and in the shift session), the scan shift check
+passed through all 34 chains, the four-state reset check passed, and the
+equivalence checker proved the routed top equal to the RTL.
+
+.. code-block:: text
+
+   SIGNOFF PASS qdec_tile: 27 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qdec_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+
+The main figures are listed below.
+
+.. table:: Sign-off figures of the closure layouts
+
+   ===========================  ====================  ====================
+   Figure                       Tile (run 20)         Top (run 25)
+   ===========================  ====================  ====================
+   Setup slack, SS              +81.5 ps              +48.0 ps
+   Hold slack, FF               +11.4 ps              +6.0 ps
+   Power, busiest round, SS     1.768 mW              19.223 mW
+   Drop, worse rail             0.119%                0.716%
+   Die area                     5,715.4 um2           58,479 um2
+   Synthesized cells            24,935                11,991
+   Mutants, all and control     26 of 30, 17 of 20    26 of 30, 18 of 20
+   Lines and branches           99.2%, 97.4%          99.4%, 98.8%
+   ===========================  ====================  ====================
+
+The release run (``--release``) was not made on these layouts.

@@ -41,3 +41,9 @@ in the last column.
    17, 0d7a544, top, routed, +18.3, 0, +14.0, 0, 0, "51,882 (84% with tiles)", shift_hold.rst
    18, (working), top, routed, +13.9, 0, +16.6, 0, 0, "51,838 (84% with tiles)", shift_hold.rst
    19, 975621e, top, routed, +17.2, 0, +14.7, 0, 0, "51,835 (84% with tiles)", shift_sessions.rst
+   20, dc8cc32, tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69.1%)", closure.rst
+   21, dc8cc32, top, routed, +33.1, 0, +16.2, 0, 0, "49,035 (84% with tiles)", closure.rst
+   22, 79798e2, top, routed, +24.4, 0, +6.5, 0, 0, "48,479 (83% with tiles)", closure.rst
+   23, 6a52546, top, routed, +14.5, 0, +5.2, 0, 0, "not read (83% with tiles)", closure.rst
+   24, 132caf8, top, routed, +18.6, 0, +6.5, 0, 0, "48,481 (83% with tiles)", closure.rst
+   25, 422095d, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", closure.rst
