@@ -54,7 +54,7 @@ verification, section 2) or model checks (specification, section 9).
      - Sessions sized by total power cannot hold a shifting tile's own drop within its 0.6% share.
      - serious
      - Tile straps, and top straps over tiles, are sized from the larger of functional and shift current.
-     - Tile drop while shifting (run ``tile_shift``) and top drop for each session (runs ``top_shift0`` to ``top_shift2``), Cumnock-QDEC shift sessions, section 4
+     - Tile drop while shifting (run ``tile_shift``) and top drop in the one session (run ``top_shift0``), Cumnock-QDEC shift sessions, section 4
    * - R7
      - 242-bit slots wired to the east end need more tracks than the spine has, over 3.4 tile pitches in a cycle.
      - serious

@@ -19,7 +19,10 @@ sizes in this document, and the sizes are set in the layout settings of
 each level.
 
 The drop limit is 3% per rail at 1.25 times the peak workload's power,
-which is 2.4% at the workload's own power. The levels' drops add, so the
+which is 2.4% at the workload's own power. The peak is taken at SS
+(0.63 V, 100 C) over the decode phases of the dense workload's busiest
+round, when every tile decodes at once (Cumnock-QDEC specification,
+section 8). The levels' drops add, so the
 top is given 1.8% (bumps to the tile pins and spine cells) and the tile
 0.6% (tile pins to cells), as the Cumnock-QDEC specification states
 (section 8). Both shares hold in ``func`` and in each shift session.
@@ -37,38 +40,60 @@ side. The figures are listed below.
    ===================  ========================  ======================================
    Item                 Value                     Origin
    ===================  ========================  ======================================
-   Die                  347.058 x 177.120 um      Four tile pitches, two tiles and spine
+   Die                  338.418 x 172.800 um      Four tile pitches, two tiles and spine
    Pitch                50 um                     Requirement
    Bump size            16 um                     Layout setting
-   Array                7 columns x 4 rows        (347.058 - 16) / 50 and (177.12 - 16) / 50
-   First bump centre    23.529, 13.560 um         Array centred on the die
+   Array                7 columns x 4 rows        (338.418 - 16) / 50 and (172.8 - 16) / 50
+   First bump centre    19.209, 11.400 um         Array centred on the die
    Nets                 14 VDD, 14 VSS            VDD where column + row is even
    ===================  ========================  ======================================
 
-At the block's functional power of 9.422 mW (section 7) and the typical
-corner's 0.7 V, the block draws 13.5 mA, about 1.0 mA a VDD bump.
+At the peak of 31.363 mW (section 7) and 0.63 V, the block draws 49.8 mA,
+3.6 mA a bump of each net on average.
 
 3 Block mesh
 ============
 
-Each bump column has one VDD and one VSS strap under it on M9, and each
-bump row a pair on M8, so that a bump lands on a strap of its own net
-whichever net it carries. A pair is centred on its bump line, with each
-strap 1.8 um from it, so both straps lie under the 16 um bump. The M9
-straps run the full height and the M8 straps the full width of the die,
-and M8 joins M9 at every crossing. The mesh is listed below.
+M9 and M8 carry the same pattern: a VSS strap and a VDD strap, 2.0 um wide
+with a 1.0 um gap, repeated every 12.5 um, a quarter of the bump pitch.
+One pair is thus centred on every bump line, with VSS 1.5 um west (M9) or
+south (M8) of the line and VDD 1.5 um east or north of it, so both straps
+lie under a 16 um bump and the bump lands on its own net's strap. The M8
+pair midway between bump rows 1 and 2 lies on the spine's centre line.
+The M9 straps run the full height and the M8 straps the full width of the
+die, and M8 joins M9 at every crossing. The mesh is listed below.
 
 .. table:: Block mesh
 
    =====  ===========  ===========  ========  ============  ==============  ===========
    Layer  Direction    Width (um)   Gap (um)  Pitch (um)    Straps per net  Track share
    =====  ===========  ===========  ========  ============  ==============  ===========
-   M9     vertical     1.6          2.0       50            7               6.4%
-   M8     horizontal   1.6          2.0       50            4               6.4%
+   M9     vertical     2.0          1.0       12.5          27              32%
+   M8     horizontal   2.0          1.0       12.5          13              32%
    =====  ===========  ===========  ========  ============  ==============  ===========
 
-The M9 straps are the block's supply pins. The vias between M8 and M9 use
-a cut pitch of 0.114 um to stay within the cut spacing rule.
+The widths and the pitch follow from the current that the spine draws and
+the length it must travel. Both layers have 0.401 ohm a square in sign-off
+and a widest wire of 2.0 um, so a strap has 0.2 ohm a micron. At the peak
+the spine draws 8.2 mA a rail over its 338 um length, and a bump lies up
+to 25 um from the spine's centre line in y and 25 um from the nearest bump
+of the same net in x. With one pair of 1.6 um straps on each bump line,
+the spine's current reached its bumps along single M9 straps up to 50 um
+long, and the stream-average power alone dropped 2.28% on VSS. With a
+pair every 12.5 um, the current enters an M8 pair on the spine's own
+centre line and reaches a bump over several parallel M9 straps of at most
+25 um, and the same power dropped 0.553%. Pairs every 25 um gave 0.648%,
+and the denser mesh was kept to leave room at the peak (Cumnock-QDEC
+closure record, section 3). The M9 straps are the block's supply pins. The
+vias between M8 and M9 use a cut pitch of 0.114 um to stay within the cut
+spacing rule.
+
+The picture below shows the supply straps of M7 to M9 over the die, from
+the routed layout of run 24 (VDD and VSS in two colours).
+
+.. image:: images/qdec_top_grid.png
+   :width: 600
+   :alt: M7, M8 and M9 supply straps of the block over its tiles
 
 4 M7 straps
 ===========
@@ -76,10 +101,10 @@ a cut pitch of 0.114 um to stay within the cut spacing rule.
 M7 pairs run the full height of the block, over the tiles, the channels
 and the spine. They cross every M8 strap and every M6 strap below them,
 with vias at each crossing. The pitch is twice the tile's M6 strap pitch,
-so a tile, 77.76 um wide, is crossed by seven or eight M7 pairs, each with
-a via array on each of the tile's 15 M6 straps of its net. The vias
-between M6 and M7 use a cut pitch of 0.078 um. Pin placement keeps its
-slots clear of these straps by the same figures.
+so a tile, 75.6 um wide, is crossed by seven M7 pairs, each with a via
+array on each of the tile's 14 M6 straps of its net. The vias between M6
+and M7 use a cut pitch of 0.078 um. Pin placement keeps its slots clear
+of these straps by the same figures.
 
 .. table:: M7 straps
 
@@ -116,55 +141,79 @@ the mesh wiring.
    =====  ===========  ===========  ========  ============  ===========  ==============
    Layer  Direction    Width (um)   Gap (um)  Pitch (um)    First (um)   Straps per net
    =====  ===========  ===========  ========  ============  ===========  ==============
-   M6     horizontal   0.288        0.096     5.4           0.513        15
-   M5     vertical     0.12         0.072     5.4           0.300        15
+   M6     horizontal   0.288        0.096     5.4           0.513        14
+   M5     vertical     0.12         0.072     5.4           0.300        14
    M2     horizontal   0.018                  row           0            every row
    M1     horizontal   0.018                  row           0            every row
    =====  ===========  ===========  ========  ============  ===========  ==============
 
-A tile's own drop carries only its own current, and a shifting tile
-draws 2.125 mW against 0.417 mW in function (section 7), so the tile
-straps, and the M7 straps over the tile, are sized for the shift current
-of 3.0 mA.
+A tile's own drop carries only its own current. At the peak a decoding
+tile draws 3.276 mW (5.2 mA), more than a shifting one (1.725 mW), so the
+tile straps, and the M7 straps over the tile, carry the decoding current.
 
 7 Drop
 ======
 
-The static drop was measured by the sign-off power and drop checks at
-the typical corner, on the final netlists with extracted parasitics. The
-tile is fed over its M6 supply pins. The top is fed at the 28 bump
-centres (section 8), and each tile instance counts with the power of its
-own run at the tile level. In the shift runs of the top every tile draws
-its shift power, which is more current than any session draws, so those
-figures bound every session. The runs are those of scripts/shift_power.sh
-(run names are its output folders), and the results are listed below.
+The static drop was measured by the sign-off power and drop checks at SS,
+on the final netlists with extracted parasitics. The tile is fed over its
+M6 supply pins. The top is fed at three points on each bump's own M9 strap
+under its pad (section 8), and each tile instance counts with the power of
+its own run at the tile level. The sign-off window is the dense
+workload's busiest round (14,083 to 14,240 ns), in which tile 0, whose
+power the tile's sign-off counts, decodes for part of the time. The grid
+was therefore also run at the current of a decode phase: those runs took
+the window of the tiles' own decode phases in round 18 (18,087 to
+18,222 ns), from an earlier version of the workload run that read the
+tiles' phase ports through a probe inside the tile, which the sign-off
+does not allow and which was removed. The shift session clocks all eight
+tiles, so the top's shift run is that session. The results are listed
+below.
 
-.. table:: Static drop
+.. table:: Static drop at SS
 
-   ======  ==========================  =========  ========  ========  =====  ==============
-   Level   Workload                    Power      VDD drop  VSS drop  Share  Run
-   ======  ==========================  =========  ========  ========  =====  ==============
-   Tile    Dense workload              0.417 mW   0.022%    0.022%    0.6%   ``tile_func``
-   Tile    Shift, tile 0 in session 0  2.125 mW   0.033%    0.034%    0.6%   ``tile_shift``
-   Top     Dense workload              9.422 mW   0.909%    0.909%    1.8%   ``top_func``
-   Top     Shift, every tile shifting  18.854 mW  0.553%    0.689%    1.8%   ``top_shift0``
-   ======  ==========================  =========  ========  ========  =====  ==============
+   ======  ================================  =========  ========  ========  =====  =================================
+   Level   Workload                          Power      VDD drop  VSS drop  Share  Run
+   ======  ================================  =========  ========  ========  =====  =================================
+   Tile    Busiest round, sign-off           1.768 mW   \-        0.119%    0.6%   Whole sign-off, 1e12b67, run 20
+   Top     Busiest round, sign-off           19.223 mW  \-        0.716%    1.8%   Whole sign-off, 422095d, run 25
+   Tile    Decode phases of round 18         3.276 mW   0.216%    0.228%    0.6%   ``tile_func``, 132caf8, run 20
+   Top     Decode phases of round 18         31.363 mW  0.932%    0.885%    1.8%   ``top_func``, 132caf8, run 24
+   Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``, 132caf8, run 20
+   Top     Shift, session 0                  15.205 mW  0.245%    0.254%    1.8%   ``top_shift0``, 132caf8, run 24
+   ======  ================================  =========  ========  ========  =====  =================================
 
-The top's functional drop is worst at a clock buffer of the intake at the
-spine's west end (2.8, 88.8 um), about 33 um from the nearest VDD bump.
-In shift the VSS drop is worst at tile 3, which the check reports at the
-tile's centre. The three shift runs of the top (``top_shift0`` to
-``top_shift2``) give the same drop to within 0.001%. The functional drops
-of the two levels add to 0.93%, and the shift drops to 0.72%, against
-2.4%. The figures are from the layouts of run 11 (tile) and run 19 (top).
+Runs 24 and 25 have the same grid; run 25 adds a buffer at one input port.
+The sign-off rows give the worse rail only. The top's drop at decode-phase
+current is worst at a clock buffer of the intake at the spine's west end
+(8.0, 85.6 um), and the tile's at a clock leaf buffer. At that current the
+two levels add to 1.16%, against 2.4%. The stream average at SS (8.04 mW
+for the block with the tiles at 0.402 mW) dropped 0.553%, and at TT the
+former layout of run 19 read 0.909% at 9.422 mW. The drop maps of the four runs are shown below.
+
+.. image:: images/drop_top_func.png
+   :width: 500
+   :alt: Drop map of the top, busiest round of the dense workload
+
+.. image:: images/drop_top_shift0.png
+   :width: 500
+   :alt: Drop map of the top, shift session 0
+
+.. image:: images/drop_tile_func.png
+   :width: 300
+   :alt: Drop map of the tile, busiest round of the dense workload
+
+.. image:: images/drop_tile_shift.png
+   :width: 300
+   :alt: Drop map of the tile, shift
 
 8 Feed points in sign-off
 =========================
 
-The top's sign-off feeds each supply net at the bump centres, given as
-``power.sources`` in signoff/qdec_top_bumps.toml. That file is generated
-by scripts/bump_sources.py from the bump list that the top grid script
-writes with the grid, one line a bump with its net, M9 and the centre of
-the bump's own M9 strap. The script fails on a missing list, a line that
-is not of that form, or a net without bumps, and the sign-off check fails
-on a point that lies on no wire of its net.
+The top's sign-off feeds each supply net at three points on every bump's
+own M9 strap, at the bump's centre line and 6 um either side of it, given
+as ``power.sources`` in signoff/qdec_top_bumps.toml. That file is
+generated by scripts/bump_sources.py from the bump list that the top grid
+script writes with the grid, one line a point with its net, M9 and its
+position. The script fails on a missing list, a line that is not of that
+form, or a net without bumps, and the sign-off check fails on a point that
+lies on no wire of its net.

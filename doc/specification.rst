@@ -373,13 +373,19 @@ cycles after a touch flag is registered.
 ===============================
 
 VDD and VSS bumps alternate on a 50 um pitch over the whole block, on M9.
-M9 and M8 carry a mesh under the bumps, and M7 straps run over the whole
-block and join each tile's M6 straps, which are the tile's supply pins.
+M9 and M8 carry a mesh of strap pairs every 12.5 um, a quarter of the bump
+pitch, and M7 straps run over the whole block and join each tile's M6
+straps, which are the tile's supply pins.
 Inside the tile, M5 and M6 straps and the M1 and M2 rails leave as much of
 M2 to M6 to the mesh wiring as the drop allows.
 
 The drop limit is 3% per rail at 1.25 times the peak workload's power,
-which is 2.4% at the workload's own power. The levels' drops add, so the
+which is 2.4% at the workload's own power. The peak workload's power is
+taken at SS over the decode phases of the dense workload's busiest round,
+when every tile decodes at once (the run prints that window as
+``peak_start_ns`` and ``peak_end_ns``). A decode phase lasts up to 130 ns,
+far longer than the grid's time constant, so its current is the grid's
+static load. The levels' drops add, so the
 top is given 1.8% (bumps to the tile pins and spine cells) and the tile
 0.6% (tile pins to cells). A tile's own drop carries only its own
 current, so its straps, and the top straps over it, are sized from the
@@ -392,12 +398,12 @@ the other tiles' clocks stop. Sessions are sized with the constant
 additive power model of the thesis on power-constrained block-test
 scheduling (chapter 4, list scheduling): each session's shift power is
 the sum of its tiles' and the spine's, and must stay under the functional
-peak. Measured by simulation on the final netlists, a shifting tile draws
-2.125 mW, the spine 1.852 mW and a stopped tile 0.004 mW, against a
-functional peak of 9.422 mW, so a session holds at most three tiles. The
-table (interface section 7) is the one that list scheduling gives, three
-sessions of three, three and two tiles. The measurement is given in the
-Cumnock-QDEC shift sessions document.
+peak. Measured at SS by simulation on the final netlists, a shifting tile
+draws 1.725 mW, against a functional peak of 31.363 mW with every tile
+decoding at 3.276 mW, so all eight tiles and the spine shift in one
+session. The table (interface section 7) is the one that list scheduling
+gives. The measurement is given in the Cumnock-QDEC shift sessions
+document.
 
 9 Reference model
 =================
@@ -468,9 +474,12 @@ are listed below (trial synthesis of the tile at the slow corner).
 
 The tile is square, sized so that the placed tile, with its taps, clock
 tree and repair buffers, sits at 68% utilization: the side is the square
-root of the synthesized area with scan flops, times 1.05, over 0.68,
-rounded up to a pair of rows (0.54 um). The block is four tile pitches of
-tile and channel wide and two tiles and the spine tall.
+root of the synthesized area with scan flops, times 1.07, over 0.68,
+rounded to the nearest 2.16 um, the least common multiple of a pair of
+rows (0.54 um) and the M4 track pitch (0.048 um). The routed tile sits at
+69.1%, the nearest step to 68% (77.76 um would give 65.2%). The block is
+four tile pitches of tile and channel wide and two tiles and the spine
+tall, 58,479 um2 against the outline goal of 59,700 um2.
 
 .. table:: Outlines
 
@@ -480,7 +489,7 @@ tile and channel wide and two tiles and the spine tall.
    Tile                 75.6 x 75.6 um        3,322 um2 synthesized, window 10
    Channel              12.0 um               Plan limit 12 um
    Spine                21.6 um               Beat bus, chain and slots, 40 rows
-   Block                338.4 x 172.8 um      4 x 75.6 + 3 x 12.0, 2 x 75.6 + 21.6
+   Block                338.418 x 172.8 um    4 x 75.6 + 3 x 12.0, 2 x 75.6 + 21.6
    ===================  ====================  ========================================
 
 10.3 Tile port budgets

@@ -10,9 +10,7 @@ Cumnock-QDEC verification
 ===========
 
 The top-level testbench ``qdec_tb`` (tb/qdec_tb.sv) drives ``qdec_top``
-at its ports only, and in the workload run it also reads the decode phase
-ports of the eight tile instances (``u_tile0`` to ``u_tile7``) through a
-probe bound into ``qdec_tile``. It is written from the Cumnock-QDEC
+at its ports only. It is written from the Cumnock-QDEC
 interface and the Cumnock-QDEC specification, not from the RTL. The
 syndrome rounds, the injected errors and the expected correction messages
 come from the reference model, as the cases in tests/cases, whose formats
@@ -65,11 +63,11 @@ except where a run paces them.
    ``workload``    workload    Each patch one round every 1,200 cycles, the rounds of all
                                eight patches together, ``corr_ready`` high. No intake stall,
                                and the longest decode phase (``DECODE_MAX``) at most 900
-                               cycles. The tile phases checked as below. Prints the figures
+                               cycles. Prints the figures
                                ``decode_cycles``, ``intake_stall_cycles``,
                                ``workload_start_ns`` and ``workload_end_ns`` (the steady
                                window), and ``peak_start_ns``, ``peak_end_ns`` and
-                               ``peak_decode_cycles`` (the peak window).
+                               ``peak_busy_cycles`` (the peak window).
    ``traffic``     traffic     Random gaps between and within rounds, random ``corr_ready``,
                                and ``corr_ready`` low for 3,200 cycles. Nothing lost or
                                reordered.
@@ -137,18 +135,19 @@ The workload run presents the rounds of all eight patches in the same
 cycles of each round period, since the controller measures every patch in
 the same QEC cycle, so that every tile decodes at once. The steady window
 runs from the last patch's first message to the first flush. The testbench
-records every tile's decode phases from its ``phase_done`` and
-``phase_cycles`` ports (interface section 6), and a phase starts
-``phase_cycles`` core periods before its end. The n-th phase of each tile
-belongs to round n. Of the rounds whose eight phases all lie in the steady
-window, the one with the most decoding cycles over the tiles gives the
-peak window, from its first phase start to its last phase end. Ties go to
-the shorter window, then to the earlier round. This is the busiest phase
-of the workload, whose current the power grid must carry. The run fails
-when no such round exists, when a tile reports fewer phases than rounds
-taken, or when the longest phase differs from ``DECODE_MAX``. The top's
-mutant check flattens the whole block, which leaves the probe no tile to
-bind to, so there the run prints a note instead of the peak figures.
+takes each tile's busy span of a round at the block's ports: it starts at
+the round's last beat on the syndrome stream and ends at the first beat of
+the message that the round's decode phase commits, which is that of the
+round W - 1 earlier (specification, section 3). Of the rounds whose eight
+spans all lie in the steady window, the one with the most cycles over the
+tiles gives the peak window, from its first round's last beat to its last
+message's first beat. Ties go to the shorter window, then to the earlier
+round. This is the busiest phase of the workload, whose current the power
+grid must carry. A span holds the intake and output latency as well, and
+the last messages can wait up to about 30 cycles in the output's
+round-robin, so the window's average power lies a little below that of
+the decode phases alone. The run fails when no such round exists, which
+was seen on a copy whose search skipped every round.
 
 4 Random start state
 ====================
