@@ -601,23 +601,36 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 	test $$tile -eq 0 && test $$top -eq 0
 	$(MAKE) -j4 check-clocks
 
-# Landing checks, cheapest first
-# Landing checks. Once both levels are built, the function checks and the
-# checks of the routed levels run side by side. The mutant check reads the
+# Landing checks. The top's function checks hold the critical path, so they
+# start as soon as the block is routed and take most of the cores. The
+# tile's start once the tile is routed, and the checks of the routed levels
+# follow them, which keeps the Verilator builds of both levels and the flat
+# timing sessions out of memory at the same time. The mutant check reads the
 # built netlists to set mutants aside, so it must not start before them.
 LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
                  check-scan-top check-reset-x early-tile early-top check-clocks
 
-.PHONY: ci-function ci-layout
+CI_TOP_CORES    ?= 10
+CI_TILE_CORES   ?= 4
+CI_LAYOUT_JOBS  ?= 4
 
-ci: model final-tile views-tile final-top
-	$(MAKE) -j2 ci-function ci-layout
+.PHONY: ci-function ci-layout ci-function-tile ci-function-top
 
+ci: model final-tile views-tile
+	$(MAKE) -j3 ci-function-tile ci-function-top ci-layout
+
+ci-function-tile:
+	$(MAKE) function-tile FUNCTION_TILE_CORES=$(CI_TILE_CORES)
+
+ci-function-top: final-top
+	$(MAKE) function-top FUNCTION_TOP_CORES=$(CI_TOP_CORES)
+
+ci-layout: ci-function-tile final-top
+	$(MAKE) -j$(CI_LAYOUT_JOBS) $(LAYOUT_CHECKS)
+
+# Both function runs at once, outside CI
 ci-function:
 	$(MAKE) -j2 function-tile function-top
-
-ci-layout:
-	$(MAKE) -j4 $(LAYOUT_CHECKS)
 
 # Scan shift and four-state reset checks
 include tools/dft.mk
