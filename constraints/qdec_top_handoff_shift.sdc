@@ -3,10 +3,9 @@
 # ============================================================================
 
 # Read after qdec_top_shift.sdc only when the hand-off constraints are
-# written. Sign-off times shift in session 0, in which the gates of tiles 3
-# to 7 are closed, so their chains and the staging registers that they feed
-# go untimed. The hand-off times every session in one analysis instead: with
-# the select free, every tile gate passes the shift clock.
+# written. Sign-off times shift in session 0 alone. The hand-off times every
+# session in one analysis instead, with the select free, so that a session
+# value that the tester drives is never left out of the chip's timing.
 
 # ----------------------------------------------------------------------------
 # Mode

@@ -186,14 +186,14 @@ The clocks are listed below with the modes that use them.
                                                         ``scan_session`` static
    ============  ===========  ========================  =====================================
 
-The hand-off SDC files and timing views cover both modes. The block's
-shift files time every shift session at once. Sign-off times shift in
-session 0, in which the gates of tiles 3 to 7 are closed, so their chains
-and the staging registers that they feed go untimed there. The hand-off
-shift constraints therefore leave ``scan_session`` free, with the scan
-ports' budget, so that every tile gate passes ``scan_clk``. They are
-generated from ``qdec_top_shift.sdc`` and ``qdec_top_handoff_shift.sdc``
-in constraints/.
+The hand-off SDC files and timing views cover both modes. Session 0
+clocks every tile and sessions 1 to 7 clock none (Cumnock-QDEC interface,
+section 7). Sign-off times shift in session 0 alone, whereas the
+block's hand-off shift files time every session at once. They leave
+``scan_session`` free, with the scan ports' budget, so that a session value
+that the tester drives is never left out of the chip's timing. They are
+generated from ``qdec_top_shift.sdc`` and ``qdec_top_handoff_shift.sdc`` in
+constraints/.
 
 In the views the setup and hold checks at the inputs carry the block's derates of 0.95
 and 1.05, but the clock-to-output arcs and the insertion delays do not.

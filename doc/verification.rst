@@ -195,13 +195,16 @@ notes, section 6).
 ===================
 
 The sign-off command's mutant check leaves seven survivors in the tile and
-five in the top (whole sign-off at commit a7f98ce). Each is listed below
-with the reason why no input sequence reaches it, together with tile
-mutant 21, which survived in CI at commit e04d571. The command replaces a
-mutant that its own proof shows equivalent within a time limit, so the
-list can change from run to run. At a7f98ce it proved mutant 21 and drew
-mutant 32 in its place. The reasons are argued from the RTL and the
-decoding rule of the specification (section 3). They are not proofs.
+six in the top. The whole sign-off runs 20 (tile) and 25 (top) and the
+clean-clone CI run at commit 1cab723 drew the same mutants and left the
+same survivors. Each is listed below with the reason why no input sequence
+reaches it, together with tile mutant 32, which survived at commit a7f98ce.
+The command replaces a mutant that its own proof shows equivalent within a
+time limit, and sets aside one that changes only what scan mode reaches,
+so the list can change from run to run. Since tile mutant 25 is set aside
+and redrawn, mutant 32 is no longer drawn. The reasons are argued from the
+RTL and the decoding rule of the specification (section 3). They are not
+proofs.
 
 Six of them rest on one property of the window registers. Outside reset,
 load, token and clear cycles no walker is set and no launch or strike is
@@ -240,6 +243,12 @@ it is clocked or not.
                                                                    the first touch.
    Tile   110     Walker of X node 44 takes its next value in      The next value is 0 in load cycles, as held
                   load cycles
+   Top    0       Bit 0 of the layer that Z node 55 of tile 5      Node 55 never wins in an upper layer. Its
+                  records stuck at 0                               neighbour Z node 50 is a boundary node with a
+                                                                   lower number. It is claimed in layer 0 at most
+                                                                   one step after node 55, so it touches no later
+                                                                   than any upper layer of node 55 can, and the
+                                                                   lowest number wins.
    Top    8       Window gate test enable of tile 6, Z node 5,     As tile 1
                   stuck at 1
    Top    16      Scan clock stuck at 1 on staging slot 0's clock  Only in test mode, after which both resets are
@@ -262,3 +271,11 @@ scenario, because the tile's check judges tile 0 alone. While the
 scenarios were dealt out to the patches, the one that makes Z node 26
 strike a target in node 31 sat on patch 5. No survivor above was caught
 once patch 0 took them all.
+
+Two probes were run against top mutant 0 with the mutated bench of the CI
+run at commit 1cab723, neither of which is kept. In the first, Z node 55
+of every patch was misread for two and then for four rounds. In the
+second, every patch of the ``corner`` case took every link scenario, which
+lengthened that run from 10 to 28 us. Both passed with the mutant on. In
+the first, the reference model shows node 50 winning at the first step
+through its boundary edge, as the argument above expects.
