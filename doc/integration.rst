@@ -60,10 +60,9 @@ layout as well. The tile's own files serve a flat timing or verification
 run of the block.
 
 Unless stated otherwise, figures in this document were measured on the
-layouts of run 11 (tile, commit 9efde10) and run 15 (block, commit
-2206c2b) of the run table, and on the views made from them. The hand-off
-set of the frozen RTL is built from run 19 of the block, whose views were
-not measured again for this document.
+layouts of run 20 (tile) and run 25 (block) of the run table, and on the
+hand-off set that ``make check-handoff`` built from them at commit
+9d0a48d.
 
 2 Outline and pins
 ==================
@@ -195,10 +194,12 @@ that the tester drives is never left out of the chip's timing. They are
 generated from ``qdec_top_shift.sdc`` and ``qdec_top_handoff_shift.sdc`` in
 constraints/.
 
-In the views the setup and hold checks at the inputs carry the block's derates of 0.95
-and 1.05, but the clock-to-output arcs and the insertion delays do not.
-With the same derates applied at the chip, the SS, TT and FF views agreed
-with flat timing of the same layout within 1.2 ps on all 525 port checks.
+In the views the setup and hold checks at the inputs carry the block's
+derates of 0.95 and 1.05, but the clock-to-output arcs and the insertion
+delays do not. With the same derates applied at the chip, the SS, TT and
+FF views of the run 15 layout agreed with flat timing of that layout
+within 1.2 ps on all 525 port checks. That comparison was not repeated on
+the present layouts.
 
 Paths through the tiles are kept. The scan ports of the tile chains reach
 a tile pin through one buffer, with no spine register, and their arcs come
@@ -211,8 +212,8 @@ earliest and latest.
    ============  ============  ============  ============
    Clock         SS (ps)       TT (ps)       FF (ps)
    ============  ============  ============  ============
-   ``core_clk``  354.7, 402.2  262.3, 298.6  209.3, 241.8
-   ``hclk``      131.2, 146.9  99.2, 110.8   80.8, 90.4
+   ``core_clk``  325.1, 380.6  241.4, 281.3  192.5, 225.9
+   ``hclk``      142.6, 158.0  106.9, 118.3  86.3, 96.0
    ============  ============  ============  ============
 
 The latest ``core_clk`` arrival is at a register inside tile 4, the
@@ -221,7 +222,7 @@ the interface ignores (``haddr[1:0]``, ``haddr[31:12]``, ``hwdata[31:8]``,
 ``htrans[0]``, ``hburst``, ``hprot``, ``hmastlock``, ``syn_data[63:60]``),
 on the scan controls in this mode, or on the constant outputs
 ``hreadyout`` and ``hresp``. Each view's area is the sum of its cells, each
-tile counted at its own view's 3,912 um2, not the outline.
+tile counted at its own view's 3,922 um2, not the outline.
 
 5 Neighbours
 ============
@@ -229,8 +230,9 @@ tile counted at its own view's 3,912 um2, not the outline.
 The clock budgets of the Cumnock-QDEC specification (section 7) allow
 650 ps from the block's ``core_clk`` pin to any register, with 120 ps of
 skew.
-The block's registers see ``core_clk`` 387.5 ps after its pin on average
-at SS, and ``hclk`` 170.3 ps after (stage report of run 19). Port budgets
+The spine's registers see ``core_clk`` 374.0 ps after its pin on average
+at SS, and ``hclk`` 183.5 ps after (``qdec_clock_arrival.csv`` of the set
+built at commit 9d0a48d). Port budgets
 count from that mean arrival (Cumnock-QDEC interface, section 2), so the
 chip's registers on the far side of a port are expected at the same clock
 arrival. Minimum delays at every port are 0, so those registers must not
@@ -240,21 +242,20 @@ and wire.
 In the hand-off SDC files each port delay names, with ``-reference_pin``,
 the register clock pin that the sign-off constraints pick near the mean
 arrival at SS. A timing tool then takes the arrival at that pin at every
-corner, from the routed netlist and its SPEF. The pins are listed below
-for the set built at commit da15223, on layouts that reproduced runs 11
-and 19 with the slack of the sign-off record. ``qdec_clock_arrival.csv``
-in each set gives its own.
+corner, from the routed netlist and its SPEF. The pins of the set built
+at commit 9d0a48d are listed below. ``qdec_clock_arrival.csv`` in each set
+gives its own.
 
 .. table:: Reference pins of the port delays at SS
 
-   =========  ==========  ==========  =====================================================  ========  =========
-   Level      Mode        Clock       Reference pin                                          Pin (ps)  Mean (ps)
-   =========  ==========  ==========  =====================================================  ========  =========
-   Tile       func/shift  ``clk``     ``round_z_q[39]$_DFF_P_/CLK``                          195.0     195.0
-   Block      func        core_clk    ``u_intake.flush_mid[4]$_DFF_P_/CLK``                  385.9     387.5
-   Block      func        hclk        ``u_ahb_regs.status_malformed[10]$_SDFFE_PP0P_/CLK``   170.3     170.3
-   Block      shift       scan_clk    ``u_output.queue_data[169]$_DFFE_PP_/CLK``             383.2     382.5
-   =========  ==========  ==========  =====================================================  ========  =========
+   =====  ==========  ========  ========================================================  ========  =========
+   Level  Mode        Clock     Reference pin                                             Pin (ps)  Mean (ps)
+   =====  ==========  ========  ========================================================  ========  =========
+   Tile   func/shift  ``clk``   ``u_mesh_x.g_node[31].u_node.sign_u_q[0]$_DFFE_PP_/CLK``  182.0     182.0
+   Block  func        core_clk  ``u_intake.u_malformed_counter.high[0]$_DFFE_PP_/CLK``    374.0     374.0
+   Block  func        hclk      ``u_ahb_regs.flush_armed[2]$_SDFF_PP0_/CLK``              183.5     183.5
+   Block  shift       scan_clk  ``u_intake.front_last$_DFFE_PP_/CLK``                     377.3     374.6
+   =====  ==========  ========  ========================================================  ========  =========
 
 The share of each period that the SDC gives the neighbour, as external
 delay before an input or after an output, is listed below.
@@ -310,18 +311,19 @@ tile's functional SDC in three ways (``round_valid`` renamed, the input
 delay of ``corr_ready`` removed, 60 ps more setup uncertainty), and each
 fault must be reported.
 
-The set built at commit da15223 passed, with the slacks below against the
-sign-off record (2% of 833.333 ps is 16.7 ps).
+The set built at commit 9d0a48d from the layouts of runs 20 and 25 passed,
+with the slacks below against the sign-off record (2% of 833.333 ps is
+16.7 ps), and the negative case reported all three faults.
 
 .. table:: Hand-off check against the sign-off record
 
    =========  =====  =============  ===========  ===========
    Level      Check  Set (ps)       Record (ps)  Difference
    =========  =====  =============  ===========  ===========
-   Tile       Setup  86.0 (SS)      93.5         -7.5
-   Tile       Hold   12.1 (FF)      11.6         +0.5
-   Block      Setup  30.2 (SS)      38.2         -8.0
-   Block      Hold   16.2 (FF)      15.5         +0.7
+   Tile       Setup  71.7 (SS)      81.5         -9.8
+   Tile       Hold   11.5 (FF)      11.4         +0.1
+   Block      Setup  45.1 (SS)      48.0         -2.9
+   Block      Hold   4.8 (FF)       6.0          -1.1
    =========  =====  =============  ===========  ===========
 
 The set's SPEF is the layout flow's extraction, whereas sign-off extracts
