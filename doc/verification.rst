@@ -195,16 +195,17 @@ notes, section 6).
 ===================
 
 The sign-off command's mutant check leaves seven survivors in the tile and
-six in the top. The whole sign-off runs 20 (tile) and 25 (top) and the
-clean-clone CI run at commit 1cab723 drew the same mutants and left the
-same survivors. Each is listed below with the reason why no input sequence
-reaches it, together with tile mutant 32, which survived at commit a7f98ce.
-The command replaces a mutant that its own proof shows equivalent within a
-time limit, and sets aside one that changes only what scan mode reaches,
-so the list can change from run to run. Since tile mutant 25 is set aside
-and redrawn, mutant 32 is no longer drawn. The reasons are argued from the
-RTL and the decoding rule of the specification (section 3). They are not
-proofs.
+six in the top. Each is listed below with the reason why no input sequence
+reaches it. The command replaces a mutant that its own proof shows
+equivalent within a time limit, and sets aside one that changes only what
+scan mode reaches, so the tile's list depends on whether the proof of
+mutant 21 ends in time under the run's load. The whole sign-off runs 20
+(tile) and 25 (top), the clean-clone CI run at commit 1cab723 and the
+release run at commit 9d0a48d left tile mutant 21 as a survivor. The
+record run of the clean-checkout sign-off at 9d0a48d proved it equivalent
+and drew mutant 32 in its place, as the whole run at commit a7f98ce had.
+Both are listed. The top's survivors were the same in all five runs. The reasons are argued from the RTL and
+the decoding rule of the specification (section 3). They are not proofs.
 
 Six of them rest on one property of the window registers. Outside reset,
 load, token and clear cycles no walker is set and no launch or strike is

@@ -137,4 +137,66 @@ The main figures are listed below.
    Lines and branches           99.2%, 97.4%          99.4%, 98.8%
    ===========================  ====================  ====================
 
-The release run (``--release``) was not made on these layouts.
+The release run (``--release``) was not made at these commits. It was made
+on the rebuild of section 5.
+
+5 Clean-checkout sign-off
+=========================
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` ran on a fresh clone of
+commit 9d0a48d with an empty build folder, in 80 minutes: both layouts
+from the RTL, the scan shift, four-state reset and equivalence checks,
+the whole sign-off of the tile and then of the top, and flat timing with
+the clock targets. Runs 26 (tile) and 27 (top) are that rebuild. Their
+DEF files and routed netlists are byte for byte those of runs 20 and 25,
+every figure written to runs/signoff.csv is unchanged, and the own checks
+gave the figures of section 4.
+
+.. code-block:: text
+
+   SIGNOFF PASS qdec_tile: 27 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qdec_top: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   SCAN PASS 4 chains, 9314 shift cycles
+   SCAN PASS 34 chains, 67969 shift cycles
+   RESET PASS 5 outputs known for 600 core_clk cycles
+   CLOCKS PASS
+
+Some report lines of the top are quoted below.
+
+.. code-block:: text
+
+   slack  setup/func/SS  0.047999 ns, corr_ready to u_output.queue_count[2]
+   slack  hold/func/SS   0.026035 ns, u_reg_cdc.snapshot_messages_out[30]
+                         to u_intake.round_z[122]
+   ir     drop/VSS       0.71571 % (at most 1.8), 4.51 mV at clkbuf_leaf_8__08125_
+   power  total          19.22 mW on the run test=workload, mode func, corner SS
+   goals  die_area_um2   58479 (at most 59700)
+   levels qdec_tile      build/signoff/qdec_tile/report.json says PASS
+
+The tile's mutant check proved mutant 21 equivalent in this run and drew
+mutant 32 in its place, so its survivors differ from run 20's
+(verification document, section 6). ``make check-handoff`` then built the
+hand-off set from the same build and passed. Its files equal those of the
+set built from runs 20 and 25, except for the date fields of the GDS
+headers.
+
+6 Release 1.0
+=============
+
+On the same build, ``make signoff SIGNOFF_ARGS="--release -j 6"`` ran the
+release bars at both levels, with the own checks again, in 76 minutes.
+Nothing was open, and the record check compared every figure with
+runs/signoff.csv and passed. The release run's tile mutant check left
+mutant 21 as a survivor again.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS qdec_tile: 28 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna,
+     rebuilt, faults
+   CLOCKS PASS

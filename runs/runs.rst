@@ -47,3 +47,5 @@ in the last column.
    23, 6a52546, top, routed, +14.5, 0, +5.2, 0, 0, "not read (83% with tiles)", closure.rst
    24, 132caf8, top, routed, +18.6, 0, +6.5, 0, 0, "48,481 (83% with tiles)", closure.rst
    25, 422095d, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", closure.rst
+   26, 9d0a48d, tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69.1%)", final_signoff.rst
+   27, 9d0a48d, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", final_signoff.rst
