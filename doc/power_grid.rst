@@ -174,21 +174,25 @@ below.
    ======  ================================  =========  ========  ========  =====  =================================
    Level   Workload                          Power      VDD drop  VSS drop  Share  Run
    ======  ================================  =========  ========  ========  =====  =================================
-   Tile    Busiest round, sign-off           1.768 mW   \-        0.119%    0.6%   Whole sign-off, 1e12b67, run 20
-   Top     Busiest round, sign-off           19.223 mW  \-        0.716%    1.8%   Whole sign-off, 422095d, run 25
+   Tile    Busiest round, sign-off           1.768 mW   0.110%    0.119%    0.6%   ``tile_func``, 9d0a48d, run 26
+   Top     Busiest round, sign-off           19.223 mW  0.704%    0.716%    1.8%   ``top_func``, 9d0a48d, run 27
    Tile    Decode phases of round 18         3.276 mW   0.216%    0.228%    0.6%   ``tile_func``, 132caf8, run 20
    Top     Decode phases of round 18         31.363 mW  0.932%    0.885%    1.8%   ``top_func``, 132caf8, run 24
-   Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``, 132caf8, run 20
-   Top     Shift, session 0                  15.205 mW  0.245%    0.254%    1.8%   ``top_shift0``, 132caf8, run 24
+   Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``, 9d0a48d, run 26
+   Top     Shift, session 0                  15.196 mW  0.243%    0.254%    1.8%   ``top_shift0``, 9d0a48d, run 27
    ======  ================================  =========  ========  ========  =====  =================================
 
-Runs 24 and 25 have the same grid; run 25 adds a buffer at one input port.
-The sign-off rows give the worse rail only. The top's drop at decode-phase
+Runs 24 and 27 have the same grid; run 27 adds a buffer at one input port.
+The busiest-round and shift rows were made by scripts/shift_power.sh on
+the final layouts of the clean-checkout sign-off (runs 26 and 27), and the
+busiest-round rows equal the whole sign-off's figures. The decode-phase
+rows come from the probe version of the workload run at commit 132caf8,
+which the present scripts no longer reproduce. The top's drop at decode-phase
 current is worst at a clock buffer of the intake at the spine's west end
 (8.0, 85.6 um), and the tile's at a clock leaf buffer. At that current the
 two levels add to 1.16%, against 2.4%. The stream average at SS (8.04 mW
 for the block with the tiles at 0.402 mW) dropped 0.553%, and at TT the
-former layout of run 19 read 0.909% at 9.422 mW. The drop maps of the four runs are shown below.
+former layout of run 19 read 0.909% at 9.422 mW. The drop maps of the busiest-round and shift runs are shown below.
 
 .. image:: images/drop_top_func.png
    :width: 500

@@ -23,8 +23,8 @@ The RTL implements the table of the Cumnock-QDEC interface (section 7),
 which is the one that list scheduling gives (section 3): one session of
 all eight tiles. Its figures are listed below. The shift runs are those of
 scripts/shift_power.sh, named by their output folders (section 2), and
-the functional peak is that of the whole sign-off of the top, all at
-commit 422095d on the layouts of run 20 (tile) and run 24 (top).
+the functional peak is that of the whole sign-off of the top, all on the
+layouts of the clean-checkout sign-off at commit 9d0a48d (runs 26 and 27).
 
 .. table:: Sessions
 
@@ -32,7 +32,7 @@ commit 422095d on the layouts of run 20 (tile) and run 24 (top).
    Session  Tiles     Shift power  Functional  Share    Tile drop  Top drop    Runs
                                    peak
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
-   0        0 to 7    15.205 mW    19.223 mW   79.1%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
+   0        0 to 7    15.196 mW    19.223 mW   79.1%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
    1 to 7   none      \-           \-          \-       \-         \-          not run
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
 
@@ -93,7 +93,7 @@ the power of its own tile run. The measured figures are listed below.
    Tile, shifting                        1.725 mW   ``tile_shift``
    Tile, stopped (leakage)               0.051 mW   ``tile_shift``
    Block, dense workload, busiest round  19.223 mW  Whole sign-off of the top
-   Spine, shifting (own cells)           1.407 mW   ``top_shift0``
+   Spine, shifting (own cells)           1.398 mW   ``top_shift0``
    ====================================  =========  ================================
 
 A decoding tile draws more than a shifting one, because every node of the
@@ -108,9 +108,9 @@ the top's power in session 0 less its eight tiles.
 In the constant additive model each block test draws a fixed power while
 it runs, and a session draws the sum of its tests. Here a session draws
 the spine's shift power, the shift power of each of its tiles, and the
-leakage of each stopped tile, which is 1.817 mW with no tile shifting and
-1.673 mW more for each tile. Under the functional peak of 19.223 mW a
-session can hold all eight tiles (15.205 mW).
+leakage of each stopped tile, which is 1.808 mW with no tile shifting and
+1.674 mW more for each tile. Under the functional peak of 19.223 mW a
+session can hold all eight tiles (15.196 mW).
 
 List scheduling takes the tests longest first, then highest power first.
 Each goes into the open session with the lowest power that still has room
@@ -130,7 +130,7 @@ flops), so one session takes a third of the shift time of three.
 
 A tile's own drop carries only its own current, so it is the same in
 every session that shifts the tile: 0.049% (run ``tile_shift``), against
-its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.245%
+its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.243%
 on VDD (run ``top_shift0``), against the 1.8% share, so a shifting tile
 sees at most 0.30% against the 2.4% limit. The functional peak gives
 0.716% at the top and 0.119% in the tile (whole sign-off of each

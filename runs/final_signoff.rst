@@ -182,6 +182,13 @@ hand-off set from the same build and passed. Its files equal those of the
 set built from runs 20 and 25, except for the date fields of the GDS
 headers.
 
+After the release run, scripts/shift_power.sh ran on the same build with
+activity from simulation on the final netlists. Shift session 0 draws
+15.196 mW (15.205 mW on run 24, before the port buffer of run 25) and
+drops 0.254% at the top and 0.049% in the tile. The busiest round gave
+the sign-off's 19.223 mW and 0.716% again (shift session document,
+sections 1 and 4).
+
 6 Release 1.0
 =============
 
