@@ -610,8 +610,8 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
                  check-scan-top check-reset-x early-tile early-top check-clocks
 
-CI_TOP_CORES    ?= 10
-CI_TILE_CORES   ?= 4
+CI_TOP_CORES    ?= 7
+CI_TILE_CORES   ?= 3
 CI_LAYOUT_JOBS  ?= 4
 
 .PHONY: ci-function ci-layout ci-function-tile ci-function-top
