@@ -123,8 +123,13 @@ module qdec_mesh
   // Corrections and layer-0 events
   // =========================================================================
 
+  // The owner is a parameter, so that simulators fold it rather than call
+  // the geometry functions in every evaluation.
   for (genvar qubit = 0; qubit < QUBITS; qubit++) begin : g_qubit
-    assign corrections[qubit] = node_corrections[qubit_owner_node(MESH, qubit)][qubit_owner_direction(MESH, qubit)];
+    localparam int OWNER     = qubit_owner_node(MESH, qubit);
+    localparam int DIRECTION = qubit_owner_direction(MESH, qubit);
+
+    assign corrections[qubit] = node_corrections[OWNER][DIRECTION];
   end
 
   always_ff @(posedge clk) begin
