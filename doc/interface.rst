@@ -98,7 +98,11 @@ A malformed round is handled beat by beat, and each dropped beat adds one to
   if its ``syn_last`` is 1).
 
 A round for a patch whose enable bit (``CTRL.PATCH_ENABLE``) is 0 is taken
-from the stream and dropped, and adds one to ``DROPPED``.
+from the stream and dropped, and adds one to ``DROPPED``. It changes no
+other round, not even one that waits in the patch's slot. The bit is read
+when the round's first beat reaches the head of the intake, behind the
+port's skid buffer, so a change of ``CTRL`` can still drop a round whose
+beats the port has already accepted.
 
 3.3 Correction message
 ----------------------

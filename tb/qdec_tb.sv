@@ -1575,6 +1575,9 @@ module qdec_tb;
   task automatic test_malformed();
     int place;
     int disabled;
+    int due;
+    int fill;
+    int target;
 
     load_case("traffic");
     begin_case();
@@ -1596,18 +1599,54 @@ module qdec_tb;
         while (!driver_paused)
           @(posedge core_clk);
 
-        // A round for a disabled patch
+        // Drain the messages already due
+        due = 0;
+        for (int p = 0; p < PATCHES; p++)
+          if (rounds_taken[p] >= WINDOW)
+            due += rounds_taken[p] - (WINDOW - 1);
+        while (count_messages < due)
+          @(posedge core_clk);
+
+        // Fill the disabled patch's slot. With corr_ready low the output
+        // queue, the staging slot and the tile's output register take one
+        // message each, so the fourth round that commits waits in the slot.
+        fill = 4;
+        if (rounds_taken[disabled] < WINDOW - 1)
+          fill += WINDOW - 1 - rounds_taken[disabled];
+        target = rounds_taken[disabled] + fill;
+        patch_limit[disabled] = patch_head[disabled] + fill;
+        patch_hold   = ~(8'h1 << disabled);
+        ready_mode   = READY_LOW;
+        driver_pause = 1'b0;
+        while (rounds_taken[disabled] < target)
+          @(posedge core_clk);
+        driver_pause = 1'b1;
+        while (!driver_paused)
+          @(posedge core_clk);
+
+        // Wait for syn_ready. The last round can still sit at the head of the
+        // stream until the slot frees, and disabling its patch there would
+        // drop it.
+        while (syn_ready !== 1'b1)
+          @(posedge core_clk);
+
+        // A round for a disabled patch. Its X half is the complement of the
+        // waiting round's, so a first beat that reached the slot would change
+        // the patch's messages.
         ahb_write(REG_CTRL, 32'hFF & ~(32'h1 << disabled));
         wait_config_loaded();
         core_enable[disabled] = 1'b0;
         @(posedge core_clk);
         #(core_drive);
-        send_round(disabled, random_word(), random_word());
+        send_round(disabled, ~last_raw_x[disabled], random_word());
         core_enable[disabled] = 1'b1;
         wait_ns(100.0);
         expect_register(REG_DROPPED, 32'h1, '1, "DROPPED after a round for a disabled patch");
         ahb_write(REG_CTRL, CTRL_RESET);
         wait_config_loaded();
+        patch_limit[disabled] = patch_entries[disabled];
+        patch_hold   = '0;
+        ready_mode   = READY_HIGH;
         driver_pause = 1'b0;
       end
     join
