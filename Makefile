@@ -601,31 +601,30 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 	test $$tile -eq 0 && test $$top -eq 0
 	$(MAKE) -j4 check-clocks
 
-# Landing checks. The top's function checks hold the critical path, so they
-# start as soon as the block is routed and take most of the cores. The
-# tile's start once the tile is routed, and the checks of the routed levels
-# follow them, which keeps the Verilator builds of both levels and the flat
-# timing sessions out of memory at the same time. The mutant check reads the
-# built netlists to set mutants aside, so it must not start before them.
+# Landing checks. The model check runs beside the tile's layout, and each
+# level's function checks start once that level is routed, because the
+# mutant check reads the built netlists to set mutants aside. The tile's
+# mutant check holds the critical path, so it takes most of the cores. The
+# checks of the routed levels start once the block is routed.
 LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
                  check-scan-top check-reset-x early-tile early-top check-clocks
 
-CI_TOP_CORES    ?= 7
-CI_TILE_CORES   ?= 3
-CI_LAYOUT_JOBS  ?= 4
+CI_TILE_CORES   ?= 8
+CI_TOP_CORES    ?= 4
+CI_LAYOUT_JOBS  ?= 3
 
 .PHONY: ci-function ci-layout ci-function-tile ci-function-top
 
-ci: model final-tile views-tile
-	$(MAKE) -j3 ci-function-tile ci-function-top ci-layout
+ci:
+	$(MAKE) -j4 model ci-function-tile ci-function-top ci-layout
 
-ci-function-tile:
+ci-function-tile: final-tile
 	$(MAKE) function-tile FUNCTION_TILE_CORES=$(CI_TILE_CORES)
 
 ci-function-top: final-top
 	$(MAKE) function-top FUNCTION_TOP_CORES=$(CI_TOP_CORES)
 
-ci-layout: ci-function-tile final-top
+ci-layout: final-top
 	$(MAKE) -j$(CI_LAYOUT_JOBS) $(LAYOUT_CHECKS)
 
 # Both function runs at once, outside CI

@@ -134,3 +134,8 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Mutants of the hardened tile are drawn and judged at the tile's own level
+[[mutants.keep]]
+module = "qdec_tile"
+reason = "hardened partition, whose mutants the tile level draws and judges"
