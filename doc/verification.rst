@@ -94,8 +94,11 @@ except where a run paces them.
                                cases.
    ``malformed``   traffic     Spare bits set, a lone last beat, a first beat followed by a
                                beat of another patch, by a last beat of another patch and by a
-                               round of its own patch, and a round for a disabled patch.
-                               ``MALFORMED`` and ``DROPPED`` counts, expected stream unchanged.
+                               round of its own patch. Then ``corr_ready`` low until the next
+                               round of one patch waits in its slot, and a round for that
+                               patch while it is disabled, with the waiting round's X half
+                               inverted. ``MALFORMED`` and ``DROPPED`` counts, expected stream
+                               unchanged.
    ``ahb``         short,      ``ID``, reset values, ignored address bits, narrow transfers,
                    traffic     unmapped addresses, read-only registers, back-to-back transfers
                                with reads right after writes, ``IDLE`` and ``BUSY`` transfers,
@@ -194,20 +197,37 @@ notes, section 6).
 6 Surviving mutants
 ===================
 
-The sign-off command's mutant check leaves seven survivors in the tile and
-six in the top. Each is listed below with the reason why no input sequence
-reaches it. The command replaces a mutant that its own proof shows
-equivalent within a time limit, and sets aside one that changes only what
-scan mode reaches, so the tile's list depends on whether the proof of
-mutant 21 ends in time under the run's load. The whole sign-off runs 20
-(tile) and 25 (top), the clean-clone CI run at commit 1cab723 and the
-release run at commit 9d0a48d left tile mutant 21 as a survivor. The
-record run of the clean-checkout sign-off at 9d0a48d proved it equivalent
-and drew mutant 32 in its place, as the whole run at commit a7f98ce had.
-Both are listed. The top's survivors were the same in all five runs. The reasons are argued from the RTL and
-the decoding rule of the specification (section 3). They are not proofs.
+The sign-off command's mutant check leaves up to eight survivors in the
+tile and two in the top. Each is listed below with the reason why no
+input sequence reaches it. The command replaces a mutant that its own
+proof shows equivalent within a time limit, and sets aside one that
+changes only what scan mode reaches when that proof ends within 15 s of
+CPU time, so the tile's list depends on the machine and its load.
 
-Six of them rest on one property of the window registers. Outside reset,
+* Tile mutant 21 survived in the whole sign-off runs 20 and 26, the
+  release run and every clean-clone CI run. The record run at commit
+  9d0a48d and the whole run at commit a7f98ce proved it equivalent and
+  drew mutant 32 in its place. Both are listed.
+* Tile mutant 25 was set aside in runs 20, 25 and 26 and at release 1.0.
+  On the machine of the CI runs in runs/ci_time.rst its proof needs 18.6
+  to 21.2 s and ends in "Property proved" when run without the limit, so
+  it survives there, and the tile catches 25 of 30. That item of the
+  tile's mutant check is listed in signoff/pending as a fault of the
+  command.
+
+The top's draw leaves the hardened tile out (``[[mutants.keep]]`` in its
+sign-off configuration), since the tile level draws and judges the tile's
+logic itself. Before that change the top drew most of its mutants in the
+tiles, and its six survivors (tile 5, Z node 55; tile 6, Z node 5; tile
+2, Z node 16; tile 3, Z node 20; tile 0, Z node 14; and staging slot 0's
+scan clock) were of the kinds that the tile's list argues. Top mutant 15
+of the spine-only draw, which forwarded a disabled patch's first beat into
+a slot that still held an offer, survived the first run of that draw and
+was caught once the ``malformed`` run sent such a round (CI run at commit
+4b1ca52: 29 of 30 and 19 of 20). The reasons below are argued from the RTL and the
+decoding rule of the specification (section 3). They are not proofs.
+
+Tile 1, 5 and 110 rest on one property of the window registers. Outside reset,
 load, token and clear cycles no walker is set and no launch or strike is
 driven, because every token reaches its root and clears one cycle before
 the token phase ends. Every window register then holds its value whether
@@ -229,6 +249,11 @@ it is clocked or not.
                   2 of Z node 31                                   Position (31, 1) is claimed no later than
                                                                    (35, 2) and touches its newer position at the
                                                                    same step, and node 31 has the lower number.
+   Tile   25      Strike of X node 10 sent for a partner in the    The command's own proof with the test pins
+                  root layer and withheld for one in an upper      held low ends in "Property proved" (runs 20,
+                  layer                                            25, 26, release 1.0, and without its CPU limit
+                                                                   on the CI machine). No argument from the
+                                                                   decoding rule has been written.
    Tile   32      Source select of X node 42 gives a wrong u sign  The wrong value is the one for no claimed link,
                   when no linked node is claimed                   which only an unclaimed node takes. No logic
                                                                    reads an unclaimed node's octant, and its claim
@@ -244,27 +269,17 @@ it is clocked or not.
                                                                    the first touch.
    Tile   110     Walker of X node 44 takes its next value in      The next value is 0 in load cycles, as held
                   load cycles
-   Top    0       Bit 0 of the layer that Z node 55 of tile 5      Node 55 never wins in an upper layer. Its
-                  records stuck at 0                               neighbour Z node 50 is a boundary node with a
-                                                                   lower number. It is claimed in layer 0 at most
-                                                                   one step after node 55, so it touches no later
-                                                                   than any upper layer of node 55 can, and the
-                                                                   lowest number wins.
-   Top    8       Window gate test enable of tile 6, Z node 5,     As tile 1
-                  stuck at 1
-   Top    16      Scan clock stuck at 1 on staging slot 0's clock  Only in test mode, after which both resets are
+   Top    11      Scan clock stuck at 1 on staging slot 0's clock  Only in test mode, after which both resets are
                                                                    applied (interface section 7), and a slot's
                                                                    data are written before they are read
-   Top    22      Layer of tile 2, Z node 16, recorded after its   The lowest touched layer of a node is fixed from
-                  first touch instead of up to it                  its first touch on. Its linked nodes are all
-                                                                   claimed by one step after its own claim, a
-                                                                   claimed node's octant never changes, and an
-                                                                   upper layer's touch depends only on its claim
-                                                                   and on fixed targets.
-   Top    94      Walker of tile 3, Z node 20, takes its next      As tile 110
-                  value in load cycles
-   Top    107     Window gate enable of tile 0, Z node 14, stuck   As tile 1
-                  at 1
+   Top    98      Core snapshot of ``ROUNDS_IN`` taken in every    Not reached. The testbench compares counters
+                  cycle instead of only between requests           once the stream has drained. With traffic
+                                                                   running, the ``ROUNDS_IN`` of a read can come
+                                                                   from a few core cycles later than the other
+                                                                   counters of its snapshot, against the coherent
+                                                                   set that the interface gives (section 5), and
+                                                                   no count that the testbench can predict tells
+                                                                   the two apart. This is a listed weakness.
    =====  ======  ===============================================  ===============================================
 
 Patch 0 of the ``corner`` case takes every layout, misread and link
@@ -273,8 +288,10 @@ scenarios were dealt out to the patches, the one that makes Z node 26
 strike a target in node 31 sat on patch 5. No survivor above was caught
 once patch 0 took them all.
 
-Two probes were run against top mutant 0 with the mutated bench of the CI
-run at commit 1cab723, neither of which is kept. In the first, Z node 55
+Before the top's draw left out the tiles, two probes were run against its
+mutant 0 (Z node 55 of tile 5, argued as for tile 21 from its boundary
+neighbour, node 50) with the mutated bench of the CI run at commit
+1cab723, neither of which is kept. In the first, Z node 55
 of every patch was misread for two and then for four rounds. In the
 second, every patch of the ``corner`` case took every link scenario, which
 lengthened that run from 10 to 28 us. Both passed with the mutant on. In
