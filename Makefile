@@ -589,13 +589,20 @@ check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
 	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
 	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
 
+# Own proof standing in for the sign-off command's proof of tile mutant 25
+.PHONY: mutant-proof
+
+mutant-proof:
+	scripts/mutant_proof.sh build/mutant_proof
+
 # Whole sign-off of both levels, tile first, then the project's own checks.
 # Not part of CI; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
-signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-reset-x equiv-tile equiv-top
+signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-reset-x equiv-tile equiv-top \
+         mutant-proof
 	$(SIGNOFF) run signoff/qdec_tile.toml $(SIGNOFF_ARGS); tile=$$?; \
 	$(SIGNOFF) run signoff/qdec_top.toml $(SIGNOFF_ARGS); top=$$?; \
 	test $$tile -eq 0 && test $$top -eq 0
@@ -607,7 +614,7 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
 # mutant check holds the critical path, so it takes most of the cores. The
 # checks of the routed levels start once the block is routed.
 LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
-                 check-scan-top check-reset-x early-tile early-top check-clocks
+                 check-scan-top check-reset-x early-tile early-top check-clocks mutant-proof
 
 CI_TILE_CORES   ?= 8
 CI_TOP_CORES    ?= 4

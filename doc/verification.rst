@@ -188,6 +188,8 @@ unreset, a changed gate, a figure over its limit, a missing report.
                                ``func`` and each shift session, insertion delay and skew
                                across the block and in each tile, SLVT share, tile
                                utilization
+   ``mutant-proof``            Tile mutant 25 changes nothing while ``scan_en`` is low,
+                               proved on the tile RTL with the clock gates as enables
    ==========================  ==========================================================
 
 ``make check-handoff``, outside ``make ci``, times the hand-off set alone
@@ -213,7 +215,7 @@ CPU time, so the tile's list depends on the machine and its load.
   to 21.2 s and ends in "Property proved" when run without the limit, so
   it survives there, and the tile catches 25 of 30. That item of the
   tile's mutant check is listed in signoff/pending as a fault of the
-  command.
+  command, and ``mutant-proof`` stands in for it (section 5).
 
 The top's draw leaves the hardened tile out (``[[mutants.keep]]`` in its
 sign-off configuration), since the tile level draws and judges the tile's
@@ -249,11 +251,14 @@ it is clocked or not.
                   2 of Z node 31                                   Position (31, 1) is claimed no later than
                                                                    (35, 2) and touches its newer position at the
                                                                    same step, and node 31 has the lower number.
-   Tile   25      Strike of X node 10 sent for a partner in the    The command's own proof with the test pins
-                  root layer and withheld for one in an upper      held low ends in "Property proved" (runs 20,
-                  layer                                            25, 26, release 1.0, and without its CPU limit
-                                                                   on the CI machine). No argument from the
-                                                                   decoding rule has been written.
+   Tile   25      Strike of X node 10 sent for a partner in the    ``mutant-proof`` proves that node 10 never
+                  root layer and withheld for one in an upper      launches across its -u or -v link, nor to a
+                  layer                                            partner in an upper layer, while ``scan_en`` is
+                                                                   low. A launch across +u or +v to a root-layer
+                                                                   partner does happen, and there the extra strike
+                                                                   clears no event (strikes clear layers 1 and
+                                                                   up) and the edge belongs to node 10, which
+                                                                   toggles it from its own launch.
    Tile   32      Source select of X node 42 gives a wrong u sign  The wrong value is the one for no claimed link,
                   when no linked node is claimed                   which only an unclaimed node takes. No logic
                                                                    reads an unclaimed node's octant, and its claim

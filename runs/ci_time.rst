@@ -111,13 +111,26 @@ all on the RTL with nothing else running. Side by side with the other
 checks they took 69 s, and the command notes that they are over its
 advised 40 s. Their length was left as it is.
 
-5 Open
-======
+5 Stand-in for the open item
+=============================
 
-The tile's mutant check stays open on machines where the proof of mutant
-25 runs past 15 s of CPU time. An own proof of that mutant was built from
-the tile RTL (both tiles flattened into a miter with the test pins low,
-clock gates modelled as latches and converted to logic clocked by one
-formal clock) and did not converge in 30 minutes. The same proof of a
-second mutant of that node, meant as the failing case, found no
-counterexample in 28 minutes either, so the proof was not kept.
+The tile's mutant check stays open on machines where the command's proof
+of mutant 25 runs past 15 s of CPU time. ``make mutant-proof``
+(scripts/mutant_proof.sh) stands in for it and runs in CI and in ``make
+signoff``. It reads the tile RTL with the clock gate cell as a box, turns
+every gated register into a register with the gate's enable or test
+enable (scripts/mutant_model.py), holds ``scan_en`` low, starts every
+register at zero, and proves with ABC's pdr that X node 10 never launches
+a token across a link in -u or -v, nor to a partner in an upper layer. The
+mutant changes the strike only on a launch across a link, and only those
+launches let the changed strike reach an event or an edge. The proof ends
+in "Property proved" after 11.6 s of pdr, 67 s in all. Its failing case
+(``--broken``) asks only that node 10 never launches across a link at all,
+and pdr finds a trace that does in frame 78.
+
+Two earlier forms were dropped. A miter of the original and the mutated
+tile, with the clock gates as latches under one formal clock, had not
+converged after 30 minutes, nor had the same miter for a second mutant
+meant as the failing case. The single-copy property without the
+direction and layer terms was broken by that frame-78 trace, which is why
+the property names the two cases in which the strike matters.
