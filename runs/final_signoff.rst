@@ -207,3 +207,39 @@ mutant 21 as a survivor again.
    SIGNOFF PASS qdec_top: 30 passed; not applicable: frozen, antenna,
      rebuilt, faults
    CLOCKS PASS
+
+7 Sign-off after the CI changes
+===============================
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` ran on a fresh clone of
+commit 4b1ca52 with an empty build folder, in 110 minutes, beside
+single-threaded proof runs of ``mutant-proof``. The commit holds the mesh
+change of 96a14b3, the extended ``malformed`` run, the top's spine-only
+mutant draw and the tile's pending row (runs/ci_time.rst). Both rebuilt
+DEF files and routed netlists, and the synthesized tile netlist, equal
+those built from commit 8a7df02 and from the CI run at 4b1ca52 on the
+same machine, and runs/signoff.csv came out unchanged.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           [open: tool: the command sets mutant 25 aside only when ...]
+   SIGNOFF OPEN qdec_tile (not signed off): 26 passed; open: mutants;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  mutants      3 of 3 items passed
+   OPEN  levels       0 of 1 items passed
+           fail qdec_tile: build/signoff/qdec_tile/report.json says OPEN
+   SIGNOFF OPEN qdec_top (not signed off): 28 passed; open: levels;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN PASS 4 chains, 9314 shift cycles
+   SCAN PASS 34 chains, 67969 shift cycles
+   RESET PASS 5 outputs known for 600 core_clk cycles
+   CLOCKS PASS
+
+Every other check passed at both levels. The top is open only because its
+levels check follows the tile's verdict. The own checks gave the figures
+of section 5 again (flat setup +33.0 ps at SS, insertion delay 365.2 to
+390.9 ps, skew 25.7 ps at the block and 11.6 ps in a tile). The own proof
+that stands in for the tile's open item came in a later commit (5e11a25,
+``make mutant-proof``), and it passed when run alone on the same RTL.
