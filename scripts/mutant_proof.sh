@@ -31,6 +31,7 @@ for tool in yosys yosys-abc python3; do
 done
 rm -rf "$out"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # Tile RTL, flattened, with the clock gate cell as a box
 cat > "$out/gate_box.sv" <<'EOF'
