@@ -596,6 +596,8 @@ mutant-proof:
 	scripts/mutant_proof.sh build/mutant_proof
 
 # Whole sign-off of both levels, tile first, then the project's own checks.
+# Flat timing and the clock targets run whatever the verdicts, so that a
+# failed level still leaves their figures; the target fails if any fails.
 # Not part of CI; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -605,8 +607,9 @@ signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-re
          mutant-proof
 	$(SIGNOFF) run signoff/qdec_tile.toml $(SIGNOFF_ARGS); tile=$$?; \
 	$(SIGNOFF) run signoff/qdec_top.toml $(SIGNOFF_ARGS); top=$$?; \
-	test $$tile -eq 0 && test $$top -eq 0
-	$(MAKE) -j4 check-clocks
+	$(MAKE) -j4 check-clocks; clocks=$$?; \
+	echo "signoff exit status: tile $$tile, top $$top, clocks $$clocks"; \
+	test $$tile -eq 0 && test $$top -eq 0 && test $$clocks -eq 0
 
 # Landing checks. The model check runs beside the tile's layout, and each
 # level's function checks start once that level is routed, because the

@@ -347,9 +347,11 @@ module qdec_intake
       end
     end
 
-    // A first beat arrives only while the slot holds credit, so it never
-    // overwrites an offer. One that the head later drops as malformed is
-    // overwritten by the next first beat of the patch.
+    // A first beat reaches the bus only for an enabled patch whose slot
+    // holds credit, so it never overwrites an offer. The head passes a
+    // disabled patch's first beat without credit but keeps it off the bus.
+    // One that the head later drops as malformed is overwritten by the next
+    // first beat of the patch.
     always_ff @(posedge clk) begin
       if (hit & ~bus_flush[C] & ~bus_last[C]) begin
         round_x[p] <= bus_data[C];
