@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -530,6 +531,16 @@ function-tile:
 function-top:
 	$(SIGNOFF) run signoff/qdec_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_TOP_CORES) \
 	  --out build/function/qdec_top
+
+# A workload of W + 1 rounds a patch has no round whose eight busy spans
+# lie in the steady window, so the bench must fail on tile 0's missing
+# decode window (W + 2 rounds pass)
+BENCH_WINDOW_ROUNDS ?= 11
+
+.PHONY: check-bench-window
+
+check-bench-window:
+	$(call bench_window_check,$(BENCH_WINDOW_ROUNDS),build/bench/window)
 
 early-tile: $(TILE_PLACED)
 	$(SIGNOFF) run signoff/qdec_tile.toml --early $(TILE_PLACED)

@@ -66,8 +66,11 @@ except where a run paces them.
                                cycles. Prints the figures
                                ``decode_cycles``, ``intake_stall_cycles``,
                                ``workload_start_ns`` and ``workload_end_ns`` (the steady
-                               window), and ``peak_start_ns``, ``peak_end_ns`` and
-                               ``peak_busy_cycles`` (the peak window).
+                               window), ``peak_start_ns``, ``peak_end_ns`` and
+                               ``peak_busy_cycles`` (the peak window), and
+                               ``decode_start_ns`` and ``decode_end_ns`` (tile 0's
+                               decode window). With ``+workload_rounds=N`` only the
+                               first N rounds of each patch are sent.
    ``traffic``     traffic     Random gaps between and within rounds, random ``corr_ready``,
                                and ``corr_ready`` low for 3,200 cycles. Nothing lost or
                                reordered.
@@ -151,6 +154,23 @@ the last messages can wait up to about 30 cycles in the output's
 round-robin, so the window's average power lies a little below that of
 the decode phases alone. The run fails when no such round exists, which
 was seen on a copy whose search skipped every round.
+
+Tile 0 decodes for only part of the peak window, so the run also gives
+tile 0's own busy span in the busiest round, the decode window, over which
+the hardened tile's power can be taken. It runs from the last beat of patch 0's round in that round to the first
+beat of the message that its decode phase commits, that of patch 0's
+round W - 1 earlier, rounded out to whole nanoseconds like the peak
+window, and a note gives its length in cycles. It holds the intake and
+output latency of tile 0 and any wait in the round-robin. The run fails
+when tile 0 has no complete decode window: when the round or the message
+is missing, when the message lies outside the steady window, or when it
+does not follow the round. With ``+workload_rounds=N`` the run sends only
+the first N rounds of each patch and flushes them. Their last W - 1
+messages are not compared with the model, whose messages commit those
+rounds with later rounds, and the residuals are not checked. A stream of
+W + 1 rounds holds no busiest round, and ``make check-bench-window``
+passes only when such a run fails on the missing decode window and on
+nothing else. A stream of W + 2 rounds passes.
 
 4 Random start state
 ====================

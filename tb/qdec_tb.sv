@@ -368,6 +368,10 @@ module qdec_tb;
   int           expect_total  [PATCHES];
   logic [241:0] error_flips   [PATCHES];
 
+  // With +workload_rounds=N the workload drives only the first N rounds of
+  // each patch, then flushes; it is meant to fail for want of a peak round.
+  int short_rounds = 0;
+
   task automatic load_case(input string name);
     string       folder;
     logic [7:0]  kind;
@@ -520,7 +524,10 @@ module qdec_tb;
                      patch, messages[patch], expect_total[patch]));
     end else begin
       expected = expect_line[expect_index[patch][expect_next[patch]]][255:0];
-      if (word !== expected) begin
+      if (short_rounds > 0 && expect_next[patch] >= short_rounds - (WINDOW - 1)) begin
+        // A shortened stream's flush commits rounds that the model's
+        // messages commit with later rounds, so they are not compared
+      end else if (word !== expected) begin
         difference = word ^ expected;
         listing = "";
         shown = 0;
@@ -1372,7 +1379,10 @@ module qdec_tb;
       ahb_read(REG_DECODE_MAX, value);
       $display("RESULT case %s rounds %0d messages %0d decode_max %0d",
                case_name, count_rounds_in, count_messages, value[11:0]);
-      check_residuals(finish_logical);
+      if (short_rounds > 0)
+        $display("NOTE shortened stream of %0d rounds a patch: residuals not checked", short_rounds);
+      else
+        check_residuals(finish_logical);
       finish_busy = 1'b0;
     end
   end
@@ -1394,9 +1404,24 @@ module qdec_tb;
     logic [31:0] value;
     real         start_ns;
     real         end_ns;
+    int          peak_round;
+    bit          shortened;
 
     load_case("workload");
     begin_case();
+    void'($value$plusargs("workload_rounds=%d", short_rounds));
+    shortened = 1'b0;
+    if (short_rounds > 0)
+      for (int p = 0; p < PATCHES; p++)
+        if (short_rounds < patch_rounds[p] && (first_flush[p] < 0 || first_flush[p] >= short_rounds)) begin
+          patch_limit[p]  = short_rounds;
+          expect_total[p] = short_rounds;
+          shortened       = 1'b1;
+        end
+    if (shortened)
+      $display("NOTE workload shortened to %0d rounds a patch", short_rounds);
+    else
+      short_rounds = 0;
     clear_spans();
     record_spans  = 1'b1;
     stall_cycles  = 0;
@@ -1423,7 +1448,8 @@ module qdec_tb;
     $display("FIGURE workload_start_ns %0d", longint'(start_ns));
     $display("FIGURE workload_end_ns %0d", longint'(end_ns));
 
-    find_peak(start_ns, end_ns);
+    find_peak(start_ns, end_ns, peak_round);
+    find_decode_window(peak_round, start_ns, end_ns);
     if (value[11:0] > DECODE_LIMIT)
       fail($sformatf("decode phase of %0d cycles exceeds %0d", value[11:0], DECODE_LIMIT));
     if (stall_cycles > 0)
@@ -1435,7 +1461,7 @@ module qdec_tb;
   // The busiest round: the one whose eight busy spans hold the most cycles,
   // then the shorter, then the earlier. Its window runs from the first
   // round's last beat to the last message's first beat.
-  function automatic void find_peak(real start_ns, real end_ns);
+  function automatic void find_peak(real start_ns, real end_ns, output int peak_round);
     int     total;
     bit     complete;
     int     message;
@@ -1449,6 +1475,7 @@ module qdec_tb;
     real    best_start_ns;
     real    best_end_ns;
 
+    peak_round    = -1;
     best_round    = -1;
     best_total    = 0;
     best_span     = 0;
@@ -1501,6 +1528,39 @@ module qdec_tb;
     $display("FIGURE peak_start_ns %0d", longint'($floor(best_start_ns)));
     $display("FIGURE peak_end_ns %0d", longint'($ceil(best_end_ns)));
     $display("FIGURE peak_busy_cycles %0d", best_total);
+    peak_round = best_round;
+  endfunction
+
+  // Tile 0's own busy span in the busiest round k, the decode phase seen at
+  // the ports: from the last beat of patch 0's round k to the first beat of
+  // the message that this phase commits, message k - (W - 1). It is given
+  // for the hardened tile's power, since tile 0 decodes for only part of
+  // the peak window.
+  function automatic void find_decode_window(int k, real start_ns, real end_ns);
+    int    message;
+    string reason;
+
+    message = k - (WINDOW - 1);
+    reason  = "";
+    if (k < 0)
+      reason = "no busiest round was found";
+    else if (k >= round_count[0] || k >= MAX_ROUNDS)
+      reason = $sformatf("round %0d of patch 0 was not taken", k);
+    else if (message < 0 || message >= message_count[0])
+      reason = $sformatf("message %0d of patch 0 was not sent", message);
+    else if (message_ns[0][message] < start_ns || message_ns[0][message] > end_ns)
+      reason = $sformatf("message %0d of patch 0 at %0.1f ns lies outside the steady window %0.0f to %0.0f ns",
+                         message, message_ns[0][message], start_ns, end_ns);
+    else if (message_cycle[0][message] <= round_cycle[0][k])
+      reason = $sformatf("message %0d of patch 0 does not follow round %0d", message, k);
+    if (reason != "") begin
+      fail($sformatf("no complete decode-phase window for tile 0: %s", reason));
+      return;
+    end
+    $display("NOTE decode window of tile 0 in round %0d: %0d cycles", k,
+             message_cycle[0][message] - round_cycle[0][k]);
+    $display("FIGURE decode_start_ns %0d", longint'($floor(round_ns[0][k])));
+    $display("FIGURE decode_end_ns %0d", longint'($ceil(message_ns[0][message])));
   endfunction
 
   task automatic test_traffic();
