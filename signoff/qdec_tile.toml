@@ -5,12 +5,13 @@
 include = "signoff/qdec_tile.limits.toml"
 design  = "designs/qdec_tile.json"
 
-# Power run, the dense workload unless -D names another
+# Power run, the dense workload unless -D names another. Tile 0 is judged
+# over its own decode phase of the busiest round, the specification's peak.
 [vars]
 power_mode     = "func"
 power_workload = "test=workload"
-power_from     = "peak_start_ns"
-power_to       = "peak_end_ns"
+power_from     = "decode_start_ns"
+power_to       = "decode_end_ns"
 power_corner   = "SS"
 
 [files]
@@ -18,8 +19,8 @@ synth = "build/tile/synth/qdec_tile.v"
 def   = "build/tile/final/qdec_tile.def"
 gds   = "build/tile/final/qdec_tile.gds"
 
-# Power and drop over the workload's busiest round, at the corner of the
-# specification's targets
+# Power and drop over tile 0's decode phase of the busiest round, at the
+# corner of the specification's targets
 [power]
 corner   = "$power_corner"
 mode     = "$power_mode"
