@@ -457,9 +457,16 @@ doc-pictures: $(TOP_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
 # target reads the build folders as they stand and builds nothing.
 .PHONY: doc-grid-pictures
 
+# Titles name the run of scripts/shift_power.sh and its workload
+DROP_TITLE_tile_func   := tile_func, dense workload, tile 0 decode phase
+DROP_TITLE_tile_shift  := tile_shift, shift session 0
+DROP_TITLE_top_func    := top_func, dense workload, decode-phase peak
+DROP_TITLE_top_shift0  := top_shift0, shift session 0
+
 doc-grid-pictures:
 	$(foreach run,tile_func tile_shift top_func top_shift0, \
-	  python3 scripts/drop_map.py build/shiftpower/$(run) --supply 0.63 --out doc/images/drop_$(run).png &&) true
+	  python3 scripts/drop_map.py build/shiftpower/$(run) --supply 0.63 --title "$(DROP_TITLE_$(run))" \
+	    --out doc/images/drop_$(run).png &&) true
 	python3 scripts/grid_picture.py --def $(TOP_FINAL)/qdec_top.def --tile-def $(TILE_FINAL)/qdec_tile.def \
 	  --bumps $(TOP_REPORTS)/bumps.txt --out doc/images/qdec_top_grid.png
 

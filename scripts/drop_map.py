@@ -287,7 +287,7 @@ def draw_scale(image, left, top, height, full_scale):
     draw_text(image, "mV", left - 2, top - 19, 11)
 
 
-def make_map(run, nets, supply, bin_size, width_limit):
+def make_map(run, nets, supply, bin_size, width_limit, heading):
     die = read_die(run)
     size = bin_size or max(die[2] - die[0], die[3] - die[1]) / 64.0
     blocks = read_blocks(run)
@@ -320,7 +320,7 @@ def make_map(run, nets, supply, bin_size, width_limit):
     about = "static IR drop from the rail"
     if "VDD" in nets:
         about += f", VDD supply {supply:g} V"
-    draw_text(image, f"{os.path.normpath(run)}: {about}", margin - 1, 5, 12)
+    draw_text(image, f"{heading}: {about}", margin - 1, 5, 12)
     for index, net in enumerate(nets):
         grid, worst = maps[net]
         left = margin + (index * (panel_width + margin) if side_by_side else 0)
@@ -346,14 +346,15 @@ def main():
     parser.add_argument("--supply", type=float, help="VDD supply in volts, else from report.json")
     parser.add_argument("--bin", type=float, dest="bin_size", help="bin size in um")
     parser.add_argument("--width", type=int, default=560, help="picture width in pixels")
+    parser.add_argument("--title", required=True, help="the run and its workload, for the picture's title")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     nets = NETS if arguments.net == "both" else (arguments.net,)
     try:
-        image, maps = make_map(arguments.run, nets, arguments.supply, arguments.bin_size, arguments.width)
-        notes = [("Software", "scripts/drop_map.py"),
-                 ("Source", os.path.join(os.path.normpath(arguments.run), "ir"))]
+        image, maps = make_map(arguments.run, nets, arguments.supply, arguments.bin_size, arguments.width,
+                               arguments.title)
+        notes = [("Software", "scripts/drop_map.py"), ("Title", arguments.title)]
         write_png(arguments.out, image, notes)
     except (MapError, OSError) as error:
         print(f"drop_map: {error}", file=sys.stderr)

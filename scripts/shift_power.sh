@@ -44,12 +44,17 @@ figure() {
 # Tile
 # ---------------------------------------------------------------------------
 
-# Tile 0 shifts in session 0, and the tile's power is that of u_tile0
+# Tile 0 shifts in session 0, and the tile's power is that of u_tile0. The
+# functional run takes tile 0's decode phase of the busiest round, and
+# tile_round the whole busiest round, the window of release 1.0.
 run tile_func  signoff/qdec_tile.toml -j 2 &
 tile_func=$!
+run tile_round signoff/qdec_tile.toml -j 2 -D power_from=peak_start_ns -D power_to=peak_end_ns &
+tile_round=$!
 run tile_shift signoff/qdec_tile.toml -j 2 "${SHIFT_ARGS[@]}" -D "$(shift_workload 0)" &
 tile_shift=$!
 wait $tile_func  || failed=1
+wait $tile_round || failed=1
 wait $tile_shift || failed=1
 
 # ---------------------------------------------------------------------------

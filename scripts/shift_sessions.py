@@ -63,6 +63,7 @@ def main():
 
     try:
         tile_func   = read_run(folder / "tile_func")
+        tile_round  = read_run(folder / "tile_round")
         tile_shift  = read_run(folder / "tile_shift")
         block_func  = read_run(folder / "top_func")
         spine_shift = [read_run(folder / f"top_shift{session}") for session in range(len(RTL_SESSIONS))]
@@ -80,7 +81,8 @@ def main():
     base       = spine + TILES * tile_off
 
     print("Measured power (mW) and drop (% of supply)")
-    rows = [("tile, dense workload", tile_func), ("tile, shift", tile_shift),
+    rows = [("tile, decode phase", tile_func), ("tile, whole busiest round", tile_round),
+            ("tile, shift", tile_shift),
             ("block, dense workload", block_func)]
     rows += [(f"top, session {session}, 8 tiles on", run) for session, run in enumerate(spine_shift)]
     for label, run in rows:
