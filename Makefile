@@ -644,7 +644,7 @@ CI_LAYOUT_JOBS  ?= 3
 .PHONY: ci-function ci-layout ci-function-tile ci-function-top
 
 ci:
-	$(MAKE) -j4 model ci-function-tile ci-function-top ci-layout
+	$(MAKE) -j5 model check-bench-window ci-function-tile ci-function-top ci-layout
 
 ci-function-tile: final-tile
 	$(MAKE) function-tile FUNCTION_TILE_CORES=$(CI_TILE_CORES)
