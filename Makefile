@@ -406,10 +406,16 @@ HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(H
 # Each set is timed alone in OpenSTA, level, mode and corner a session, and
 # held to the sign-off record; --negative breaks a copy that must fail
 HANDOFF_CHECK := build/handoff_check
-CHECK_JOBS    ?= 4
+CHECK_JOBS    ?= 3
 check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv \
                  --work $(HANDOFF_CHECK) --jobs $(CHECK_JOBS) \
                  --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
+
+# The block timed with the tile views against flat timing of the set's own
+# netlists and parasitics, at SS and FF in both modes; --negative slows one
+# setup arc of a view copy, which must fail
+compare_flat   = python3 scripts/compare_flat.py --set $(HANDOFF_DIR) --work $(HANDOFF_CHECK)/flat \
+                 --jobs $(CHECK_JOBS) --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
 $(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
                   $(TOP_FINAL)/qdec_top.gds $(TOP_VIEWS)/qdec_top.lef FORCE
@@ -433,6 +439,8 @@ check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c $(<F)
 	$(call check_handoff)
 	$(call check_handoff,--negative)
+	$(call compare_flat)
+	$(call compare_flat,--negative)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -572,7 +580,7 @@ flat_mode = $(if $(filter func,$(call flat_part,$(1),2)),func,shift)
 
 # One corner and one mode a session, the tiles by their routed netlist and
 # parasitics; make -j 4 runs four sessions side by side
-$(CLOCKS_BUILD)/flat_%.txt: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds flow/scripts/flat_timing.tcl \
+$(CLOCKS_BUILD)/flat_%.txt: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds flow/scripts/flat_timing.tcl flow/scripts/spef_join.tcl \
                             constraints/qdec_top_func.sdc constraints/qdec_top_shift.sdc
 	@mkdir -p $(@D)
 	FLAT_CORNER=$(call flat_part,$*,1) FLAT_MODE=$(call flat_mode,$*) \
