@@ -198,8 +198,57 @@ In the views the setup and hold checks at the inputs carry the block's
 derates of 0.95 and 1.05, but the clock-to-output arcs and the insertion
 delays do not. With the same derates applied at the chip, the SS, TT and
 FF views of the run 15 layout agreed with flat timing of that layout
-within 1.2 ps on all 525 port checks. That comparison was not repeated on
-the present layouts.
+within 1.2 ps on all 525 port checks.
+
+``make check-handoff`` repeats the comparison inside the block on the
+layouts of the clean-checkout sign-off at commit 4b1ca52 (byte-identical to
+runs 26 and 27), at SS and FF in both modes. scripts/compare_flat.py times
+the block's routed netlist and SPEF once with each tile as its view and
+once flat, with the tile's routed netlist and SPEF read with
+``read_spef -path`` for each of the eight instances and the halves of each
+boundary net joined at the tile pin. Both sessions of a pair read the same
+hand-off SDC of the block, one corner each. The 200 worst endpoints of the
+view-based run are compared, together with the 50 worst tile input pins
+and the 50 worst endpoints reached from a tile output, for setup and for
+hold. A tile input pin is matched with the worst flat path through that
+pin into the tile. The block's worst slacks are on spine paths and agree
+exactly, so the tile endpoints are what tests the views. The results are
+listed below, with each difference given as the view-based slack less the
+flat slack.
+
+.. table:: Tile views against flat timing
+
+   =====  ======  ==========  ==========  ===========  =========  =========  ==========
+   Mode   Corner  Setup view  Setup flat  Setup diff.  Hold view  Hold flat  Hold diff.
+                  (ps)        (ps)        (ps)         (ps)       (ps)       (ps)
+   =====  ======  ==========  ==========  ===========  =========  =========  ==========
+   func   SS      45.1        45.1        -20.0        25.1       25.1       +16.0
+   func   FF      206.9       206.9       -10.1        4.8        4.8        +9.8
+   shift  SS      381.1       381.1       -20.1        25.1       25.1       +16.0
+   shift  FF      615.4       615.4       -10.1        4.8        4.8        +9.8
+   =====  ======  ==========  ==========  ===========  =========  =========  ==========
+
+The largest setup differences are on paths out of the tiles to the scan
+outputs (``scan_out[2]`` in func and ``scan_out[14]`` in shift), where the
+views are pessimistic. They are about 5% of the tile's clock-to-output arc
+(about 400 ps at SS), which is the size of the block's late derate on
+that arc. The cause was not traced further. The largest hold differences
+are at the tile inputs (``round_z[48]`` of tile 0 at SS, ``round_z[33]``
+at FF), where the views read more slack than flat timing. Wherever a view
+reads more hold slack, flat timing still gives at least 26.7 ps (FF).
+
+The comparison fails if any compared endpoint differs by more than 25 ps
+either way. A derate of 5% counted once more or once less on the longest
+tile arc of a compared path (the scan outputs' clock-to-output arc at SS)
+makes 20 ps. The view also takes the boundary slew and the pin capacitance
+as lumped figures, which are worth a few ps more. An arc that is wrong by
+30 ps or more therefore fails at a pin that is near its clean figure.
+The negative case adds 40 ps to the setup arc of ``scan_in[3]``, the tile
+input with the least setup slack at SS, in a copy of the SS functional
+view, and the comparison must fail at that pin. On this set it failed
+there by -38.0 ps at tile 0 (144.4 against 182.4 ps). With three sessions
+at once, ``make check-handoff`` took 25 minutes, 23 of them for the
+comparison and its negative case.
 
 Paths through the tiles are kept. The scan ports of the tile chains reach
 a tile pin through one buffer, with no spine register, and their arcs come
@@ -310,6 +359,9 @@ them out of the endpoint count. The negative case breaks a copy of the
 tile's functional SDC in three ways (``round_valid`` renamed, the input
 delay of ``corr_ready`` removed, 60 ps more setup uncertainty), and each
 fault must be reported.
+
+``make check-handoff`` then compares the tile views with flat timing and
+runs that comparison's negative case (section 4).
 
 The set built at commit 9d0a48d from the layouts of runs 20 and 25 passed,
 with the slacks below against the sign-off record (2% of 833.333 ps is
