@@ -589,11 +589,15 @@ check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
 	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
 	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
 
-# Own proof standing in for the sign-off command's proof of tile mutant 25
-.PHONY: mutant-proof
+# Own proofs of the tile's surviving mutants, and their broken forms, each
+# of which must end in a trace
+.PHONY: mutant-proof mutant-proof-broken
 
 mutant-proof:
 	scripts/mutant_proof.sh build/mutant_proof
+
+mutant-proof-broken:
+	scripts/mutant_proof.sh build/mutant_proof_broken --broken
 
 # Whole sign-off of both levels, tile first, then the project's own checks.
 # Flat timing and the clock targets run whatever the verdicts, so that a

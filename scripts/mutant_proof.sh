@@ -1,32 +1,35 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# mutant_proof.sh : Proof that tile mutant 25 needs the test pins
+# mutant_proof.sh : Proofs that surviving tile mutants need the test pins
 # ===========================================================================
 #
-# Usage: scripts/mutant_proof.sh OUT_DIR [--broken]
+# Usage: scripts/mutant_proof.sh OUT_DIR [--broken] [MUTANT...]
 #
-# Tile mutant 25 inverts partner_in_root_layer in the strike of X node 10.
-# It changes the strike exactly when node 10 launches a token across a
-# link (launch_cross). That shows only where the strike matters: a partner
-# in an upper layer, whose event the strike clears, or a link in -u or -v,
-# whose edge the linked node owns and toggles with hop and strike. The
-# check proves on the tile RTL, from an all-zero start with scan_en low,
-# that neither happens. --broken asks instead that launch_cross never
-# rises at all, which a trace breaks, so the check must fail. PROOF_SECONDS
-# bounds the proof (2400 by default), and an undecided proof fails.
+# Each proof runs on the tile RTL, flattened once, with the clock gates as
+# enables, scan_en held low and every register starting at zero. It shows
+# that the state where the named tile mutant would differ is never reached
+# (verification, section 6). --broken asks a property of each mutant that
+# a trace breaks, and then every proof must end in a trace. PROOF_SECONDS
+# bounds each proof (600 by default), and an undecided proof fails. The
+# mutants default to those whose proofs are kept (25, 21 and 6).
 set -euo pipefail
 
-out=${1:?usage: scripts/mutant_proof.sh OUT_DIR [--broken]}
-node="u_mesh_x.g_node[10].u_node"
-property=(--net "$node.launch_cross" --mask 1010 --unless "$node.partner_in_root_layer")
-if [ "${2:-}" = "--broken" ]; then
-  property=(--net "$node.launch_cross")
+out=${1:?usage: scripts/mutant_proof.sh OUT_DIR [--broken] [MUTANT...]}
+shift
+broken=0
+if [ "${1:-}" = "--broken" ]; then
+  broken=1
+  shift
 fi
-seconds=${PROOF_SECONDS:-2400}
+mutants=("$@")
+if [ ${#mutants[@]} -eq 0 ]; then
+  mutants=(25 21 6)
+fi
+seconds=${PROOF_SECONDS:-600}
 root=$(cd "$(dirname "$0")/.." && pwd)
 files="qdec_pkg.sv qdec_clock_gate.sv qdec_node.sv qdec_mesh.sv qdec_touch_tree.sv qdec_sequencer.sv qdec_tile.sv"
 
-for tool in yosys yosys-abc python3; do
+for tool in yosys yosys-abc python3 timeout; do
   command -v $tool >/dev/null || { echo "MUTANT PROOF FAIL: $tool not found"; exit 1; }
 done
 rm -rf "$out"
@@ -41,33 +44,90 @@ endmodule
 EOF
 (cd "$root/rtl" && TMPDIR=/tmp yosys -q -l "$out/read.log" \
   -p "read_slang --top qdec_tile $out/gate_box.sv $files; prep -top qdec_tile; flatten
-      memory -nomap; memory_map; opt -fast; dffunmap; opt_clean; write_json $out/tile.json")
+      memory -nomap; memory_map; opt -fast; dffunmap; opt_clean; write_json $out/tile.json") \
+  || { echo "MUTANT PROOF FAIL: the tile RTL did not read (see $out/read.log)"; exit 1; }
 
-# Clock gates as enables, and the property
-python3 "$root/scripts/mutant_model.py" "$out/tile.json" "$out/model.json" "${property[@]}"
+failed=0
+for mutant in "${mutants[@]}"; do
+  # Property of each mutant, and its broken form
+  case $mutant in
+    25)
+      # Node 10 launches across -u or -v, or strikes a partner above layer 0.
+      # The broken form asks that no target ever sits in its layer 1, because
+      # pdr takes over 8 minutes to find the frame-78 trace of a launch.
+      node="u_mesh_x.g_node[10].u_node"
+      property=(--net "$node.launch_cross" --mask 1010 --unless "$node.partner_in_root_layer")
+      wrong=(--cube "$node.event_q[1]=1")
+      claim="X node 10 never strikes where the inverted root-layer test would differ"
+      ;;
+    21)
+      # Node 35 strikes a target in layer 2 of node 31. The broken form asks
+      # that no target ever sits there.
+      node="u_mesh_z.g_node[31].u_node"
+      property=(--cube "$node.link_strike[3]=1,$node.link_strike_layer[11:9]=2")
+      wrong=(--cube "$node.event_q[2]=1")
+      claim="Z node 35 never strikes a target in layer 2 of Z node 31"
+      ;;
+    6)
+      # Node 4 launches untouched, or with its record in layer 2. The broken
+      # form asks that layer 2 is never the lowest layer of a first touch.
+      node="u_mesh_z.g_node[4].u_node"
+      property=(--cube "$node.launch=1,$node.touched_q=0" --cube "$node.launch=1,$node.partner_layer_q=2")
+      wrong=(--cube "$node.grow=1,$node.reset=0,$node.restart=0,$node.touched_q=0,$node.touch[1:0]=0,$node.touch[2]=1")
+      claim="Z node 4 never launches untouched or with a layer-2 record"
+      ;;
+    *)
+      echo "MUTANT PROOF FAIL: tile mutant $mutant has no proof"
+      failed=1
+      continue
+      ;;
+  esac
+  if [ $broken -eq 1 ]; then
+    property=("${wrong[@]}")
+  fi
+  run="$out/mutant_$mutant"
+  mkdir -p "$run"
 
-# Single-clock model with scan_en low and every register starting at zero
-TMPDIR=/tmp yosys -q -l "$out/model.log" \
-  -p "read_json $out/model.json; hierarchy -top qdec_tile
-      delete -port qdec_tile/scan_en; setundef -zero -undriven; opt_clean
-      async2sync; formalff -clk2ff; techmap; opt -fast; dffunmap; aigmap
-      setundef -zero -init; opt_clean; write_aiger -zinit $out/model.aig"
+  # Clock gates as enables, and the property
+  if ! python3 "$root/scripts/mutant_model.py" "$out/tile.json" "$run/model.json" "${property[@]}" \
+       > "$run/model.out"; then
+    echo "MUTANT PROOF FAIL: tile mutant $mutant: $(tail -1 "$run/model.out")"
+    failed=1
+    continue
+  fi
 
-# Proof
-status=0
-timeout "$seconds" yosys-abc -c "read_aiger $out/model.aig; strash; scleanup; &get; &lcorr; &scl; &put; pdr" \
-  > "$out/proof.log" 2>&1 || status=$?
-if [ $status -eq 124 ]; then
-  echo "MUTANT PROOF FAIL: undecided after $seconds s ($(grep -E '^ *[0-9]+ :' "$out/proof.log" | tail -1 | awk '{print "frame " $1}'))"
-  exit 1
-fi
-if [ $status -ne 0 ]; then
-  echo "MUTANT PROOF FAIL: the prover ended with status $status (see $out/proof.log)"
-  exit 1
-fi
-if grep -q "^Property proved" "$out/proof.log"; then
-  echo "MUTANT PROOF PASS: X node 10 never strikes where tile mutant 25 would differ while scan_en is low"
-  exit 0
-fi
-echo "MUTANT PROOF FAIL: $(grep -E 'asserted|Property' "$out/proof.log" | head -1)"
-exit 1
+  # Single-clock model with scan_en low and every register starting at zero
+  if ! TMPDIR=/tmp yosys -q -l "$run/model.log" \
+       -p "read_json $run/model.json; hierarchy -top qdec_tile
+           delete -port qdec_tile/scan_en; setundef -zero -undriven; opt_clean
+           async2sync; formalff -clk2ff; techmap; opt -fast; dffunmap; aigmap
+           setundef -zero -init; opt_clean; write_aiger -zinit $run/model.aig" > /dev/null; then
+    echo "MUTANT PROOF FAIL: tile mutant $mutant: the model did not build (see $run/model.log)"
+    failed=1
+    continue
+  fi
+
+  # Proof
+  start=$(date +%s)
+  status=0
+  timeout "$seconds" yosys-abc -c "read_aiger $run/model.aig; strash; scleanup; &get; &lcorr; &scl; &put; pdr" \
+    > "$run/proof.log" 2>&1 || status=$?
+  took=$(( $(date +%s) - start ))
+  trace=$(grep -o "was asserted in frame [0-9]*" "$run/proof.log" | head -1 || true)
+  if [ $status -eq 124 ]; then
+    result="FAIL" verdict="undecided after $seconds s"
+  elif [ $status -ne 0 ]; then
+    result="FAIL" verdict="the prover ended with status $status (see $run/proof.log)"
+  elif grep -q "^Property proved" "$run/proof.log"; then
+    result="PASS" verdict="$claim ($took s)"
+    [ $broken -eq 1 ] && result="FAIL" verdict="broken property proved ($took s)"
+  elif [ -n "$trace" ]; then
+    result="FAIL" verdict="property $trace ($took s)"
+    [ $broken -eq 1 ] && result="PASS" verdict="broken property fails, $trace ($took s)"
+  else
+    result="FAIL" verdict="no verdict in $run/proof.log"
+  fi
+  [ $result = PASS ] || failed=1
+  echo "MUTANT PROOF $result: tile mutant $mutant: $verdict"
+done
+exit $failed
