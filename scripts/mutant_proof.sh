@@ -11,7 +11,8 @@
 # (verification, section 6). --broken asks a property of each mutant that
 # a trace breaks, and then every proof must end in a trace. PROOF_SECONDS
 # bounds each proof (600 by default), and an undecided proof fails. The
-# mutants default to those whose proofs are kept (25, 21 and 6).
+# mutants default to those whose proofs are kept (25, 21 and 6). The
+# attempts for 1, 5 and 32 can be named, but have no broken form.
 set -euo pipefail
 
 out=${1:?usage: scripts/mutant_proof.sh OUT_DIR [--broken] [MUTANT...]}
@@ -76,12 +77,36 @@ for mutant in "${mutants[@]}"; do
       wrong=(--cube "$node.grow=1,$node.reset=0,$node.restart=0,$node.touched_q=0,$node.touch[1:0]=0,$node.touch[2]=1")
       claim="Z node 4 never launches untouched or with a layer-2 record"
       ;;
+    1|5)
+      # Window registers of Z node 49 (48) change while the gate is closed.
+      # Undecided after 1,200 s, so outside the default list.
+      node="u_mesh_z.g_node[$(( mutant == 1 ? 49 : 48 ))].u_node"
+      property=(--hold "$node.u_window_gate.u_cell")
+      wrong=()
+      claim="window registers of $node hold whenever the gate is closed"
+      ;;
+    32)
+      # An X node holds a walking token while unclaimed. Undecided after
+      # 1,200 s, so outside the default list.
+      property=()
+      for index in $(seq 0 59); do
+        node="u_mesh_x.g_node[$index].u_node"
+        property+=(--cube "$node.walker_q[0]=1,$node.claimed_q[0]=0" --cube "$node.walker_q[1]=1,$node.claimed_q[0]=0")
+      done
+      wrong=()
+      claim="no X node holds a walking token while unclaimed"
+      ;;
     *)
       echo "MUTANT PROOF FAIL: tile mutant $mutant has no proof"
       failed=1
       continue
       ;;
   esac
+  if [ $broken -eq 1 ] && [ ${#wrong[@]} -eq 0 ]; then
+    echo "MUTANT PROOF FAIL: tile mutant $mutant has no broken form"
+    failed=1
+    continue
+  fi
   if [ $broken -eq 1 ]; then
     property=("${wrong[@]}")
   fi
