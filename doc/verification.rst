@@ -188,9 +188,40 @@ unreset, a changed gate, a figure over its limit, a missing report.
                                ``func`` and each shift session, insertion delay and skew
                                across the block and in each tile, SLVT share, tile
                                utilization
-   ``mutant-proof``            Tile mutant 25 changes nothing while ``scan_en`` is low,
-                               proved on the tile RTL with the clock gates as enables
+   ``mutant-proof``            Tile mutants 25, 21 and 6 change nothing while
+                               ``scan_en`` is low, proved on the tile RTL with the clock
+                               gates as enables
    ==========================  ==========================================================
+
+``make mutant-proof`` reads the tile RTL once with Yosys, keeps the clock
+gate cell as a box and turns every gated register into a register enabled
+by the gate's enable or test enable. With ``scan_en`` held low and every
+register starting at zero, yosys-abc pdr then proves for each mutant that
+the state in which the mutant would differ is never reached. Each proof is
+bounded by ``PROOF_SECONDS`` (600 s by default), an undecided proof fails,
+and the target prints one PASS or FAIL line per mutant. ``make
+mutant-proof-broken`` asks a false property of each mutant instead and
+passes only when every proof ends in a trace. The broken form of tile 25
+asks for a shallow trace, because pdr had not found the frame-78 trace of
+a launch by node 10, which the earlier broken form needs, after 480 s.
+
+The proofs and their broken forms are listed below, with the pdr time of
+one run made while the broken forms ran beside it. The whole ``mutant-proof`` target
+took 146 s, of which reading the RTL took about 25 s and building each
+model about 20 s.
+
+.. table:: Own mutant proofs
+
+   ======  ===========================================  =====  ===========================================  =====
+   Mutant  Property proved                              pdr    Broken form, broken by a trace               Frame
+   ======  ===========================================  =====  ===========================================  =====
+   25      X node 10 never launches across its -u or    17 s   No target ever sits in layer 1 of X node 10  72
+           -v link, nor to a partner above layer 0
+   21      Z node 35 never strikes Z node 31 with its   16 s   No target ever sits in layer 2 of Z node 31  55
+           record in layer 2
+   6       Z node 4 never launches while untouched,     9 s    Layer 2 is never the lowest layer of a       72
+           nor with its record in layer 2                      first touch of Z node 4
+   ======  ===========================================  =====  ===========================================  =====
 
 ``make check-handoff``, outside ``make ci``, times the hand-off set alone
 against the sign-off record and breaks a copy that must fail (integration
@@ -200,9 +231,9 @@ notes, section 6).
 ===================
 
 The sign-off command's mutant check leaves up to eight survivors in the
-tile and two in the top. Each is listed below with the reason why no
-input sequence reaches it. The command replaces a mutant that its own
-proof shows equivalent within a time limit, and sets aside one that
+tile and two in the top. Each is listed below with its own proof or the
+reason why no input sequence reaches it. The command replaces a mutant
+that its own proof shows equivalent within a time limit, and sets aside one that
 changes only what scan mode reaches when that proof ends within 15 s of
 CPU time, so the tile's list depends on the machine and its load.
 
@@ -226,8 +257,9 @@ scan clock) were of the kinds that the tile's list argues. Top mutant 15
 of the spine-only draw, which forwarded a disabled patch's first beat into
 a slot that still held an offer, survived the first run of that draw and
 was caught once the ``malformed`` run sent such a round (CI run at commit
-4b1ca52: 29 of 30 and 19 of 20). The reasons below are argued from the RTL and the
-decoding rule of the specification (section 3). They are not proofs.
+4b1ca52: 29 of 30 and 19 of 20). Where the table names ``mutant-proof``,
+the proof of section 5 holds. The other reasons are argued from the RTL and
+the decoding rule of the specification (section 3), and are not proofs.
 
 Tile 1, 5 and 110 rest on one property of the window registers. Outside reset,
 load, token and clear cycles no walker is set and no launch or strike is
@@ -241,16 +273,16 @@ it is clocked or not.
    Level  Number  Change                                           Why no sequence reaches it
    =====  ======  ===============================================  ===============================================
    Tile   1       Token command of Z node 49 stuck at 1            Window clock runs in every cycle, and the
-                                                                   window registers hold outside token cycles
+                                                                   window registers hold outside token cycles.
+                                                                   The own proof of this was undecided (below).
    Tile   5       Window gate test enable of Z node 48 stuck at 1  As tile 1
-   Tile   6       Layer-2 touch of Z node 4 inverted in the        Layer 2 is never the lowest touched layer of a
-                  upper-layer select                               winner. Linked node 9 is a boundary node, so a
-                                                                   region that claims node 4 at step t has touched
-                                                                   by step t + 1, and layer 2 is claimed at t + 2.
-   Tile   21      Strike from +v (node 35) no longer clears layer  Node 35 never wins with a target at (31, 2).
-                  2 of Z node 31                                   Position (31, 1) is claimed no later than
-                                                                   (35, 2) and touches its newer position at the
-                                                                   same step, and node 31 has the lower number.
+   Tile   6       Layer-2 touch of Z node 4 inverted in the        Proved by ``mutant-proof``: node 4 never
+                  upper-layer select                               launches while untouched, nor with its record
+                                                                   in layer 2. The inverted touch changes only
+                                                                   the record taken at a first touch whose lowest
+                                                                   layer is 2, and only a launch reads the record.
+   Tile   21      Strike from +v (node 35) no longer clears layer  Proved by ``mutant-proof``: node 35 never
+                  2 of Z node 31                                   strikes node 31 with its record in layer 2.
    Tile   25      Strike of X node 10 sent for a partner in the    ``mutant-proof`` proves that node 10 never
                   root layer and withheld for one in an upper      launches across its -u or -v link, nor to a
                   layer                                            partner in an upper layer, while ``scan_en`` is
@@ -263,6 +295,7 @@ it is clocked or not.
                   when no linked node is claimed                   which only an unclaimed node takes. No logic
                                                                    reads an unclaimed node's octant, and its claim
                                                                    loads the octant of the link that claims it.
+                                                                   The own proof of this was undecided (below).
    Tile   96      Bit 3 of the drain count's increment inverted    The count runs 0, 9, 2, 11, 4 and reaches the
                                                                    last drain step after four increments as
                                                                    before. It is read nowhere else and restarts
@@ -286,6 +319,35 @@ it is clocked or not.
                                                                    no count that the testbench can predict tells
                                                                    the two apart. This is a listed weakness.
    =====  ======  ===============================================  ===============================================
+
+The argument held before for tile 6 was wrong. Layer 2 can be the lowest
+layer of a first touch of node 4: pdr finds a trace of 72 cycles in which
+node 4 first touches in layer 2 alone, and traces of 70 and 71 cycles in
+which that touch has an edge partner in -u, +u or +v, or a newer target.
+The mutant still changes nothing, because node 4 never launches with such
+a record. For tile 21, a proof not kept in the target (72 s of pdr) showed
+that node 35 never launches towards node 31 at all.
+
+Tile 1 and 5 were tried as a local miter on one copy of the tile. The
+token input of a node drives only the enable of its window gate, so both
+mutants leave one window gate open in every cycle. The property asked
+that, whenever the gate of Z node 49 (48 for tile 5) is closed, every
+window register of the node has a next value equal to its present one.
+Neither proof was decided after 1,200 s of pdr, which had reached frame 20
+for tile 1 and frame 15 for tile 5. The property needs the token phase to
+be long enough for every token to reach its root, which is a bound over
+the whole mesh and the sequencer's count.
+
+Tile 32 was tried as a property over the X mesh: no node holds a walking
+token while its layer 0 is unclaimed. Outside its own token logic, an
+unclaimed node's octant is read only by the source select of a linked node
+that is unclaimed itself, and a node's octant is loaded from the link that
+claims it, so the property covers every read of the wrong sign. The proof
+was undecided after 1,200 s of pdr, in frame 13.
+
+These attempts are kept in the script and run when named
+(``scripts/mutant_proof.sh OUT_DIR 1 5 32`` with ``PROOF_SECONDS=1200``),
+but not in ``make mutant-proof``.
 
 Patch 0 of the ``corner`` case takes every layout, misread and link
 scenario, because the tile's check judges tile 0 alone. While the
