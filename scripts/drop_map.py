@@ -317,9 +317,9 @@ def make_map(run, nets, supply, bin_size, width_limit, heading):
     height = title + down * (label + panel_height) + (down - 1) * 6 + footer
 
     image = new_canvas(width, height)
-    about = "static IR drop from the rail"
+    about = "static IR drop"
     if "VDD" in nets:
-        about += f", VDD supply {supply:g} V"
+        about += f" at {supply:g} V"
     draw_text(image, f"{heading}: {about}", margin - 1, 5, 12)
     for index, net in enumerate(nets):
         grid, worst = maps[net]
