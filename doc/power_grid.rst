@@ -48,8 +48,8 @@ side. The figures are listed below.
    Nets                 14 VDD, 14 VSS            VDD where column + row is even
    ===================  ========================  ======================================
 
-At the peak of 31.363 mW (section 7) and 0.63 V, the block draws 49.8 mA,
-3.6 mA a bump of each net on average.
+At the peak of 35.789 mW (section 7) and 0.63 V, the block draws 56.8 mA,
+4.1 mA a bump of each net on average.
 
 3 Block mesh
 ============
@@ -148,7 +148,7 @@ the mesh wiring.
    =====  ===========  ===========  ========  ============  ===========  ==============
 
 A tile's own drop carries only its own current. At the peak a decoding
-tile draws 3.276 mW (5.2 mA), more than a shifting one (1.725 mW), so the
+tile draws 3.838 mW (6.1 mA), more than a shifting one (1.725 mW), so the
 tile straps, and the M7 straps over the tile, carry the decoding current.
 
 7 Drop
@@ -156,47 +156,52 @@ tile straps, and the M7 straps over the tile, carry the decoding current.
 
 The static drop was measured by the sign-off power and drop checks at SS,
 on the final netlists with extracted parasitics. The tile is fed over its
-M6 supply pins. The top is fed at three points on each bump's own M9 strap
-under its pad (section 8), and each tile instance counts with the power of
-its own run at the tile level. The sign-off window is the dense
-workload's busiest round (14,083 to 14,240 ns), in which tile 0, whose
-power the tile's sign-off counts, decodes for part of the time. The grid
-was therefore also run at the current of a decode phase: those runs took
-the window of the tiles' own decode phases in round 18 (18,087 to
-18,222 ns), from an earlier version of the workload run that read the
-tiles' phase ports through a probe inside the tile, which the sign-off
-does not allow and which was removed. The shift session clocks all eight
-tiles, so the top's shift run is that session. The results are listed
-below.
+M6 supply pins and judged over tile 0's decode window of the dense
+workload's busiest round (14,083 to 14,153 ns, 83 cycles). The top is fed
+at three points on each bump's own M9 strap under its pad (section 8),
+judged over that whole round (14,083 to 14,240 ns), and each tile
+instance counts with the power of its decode-window run. This is the
+peak of the specification (section 8), with every tile decoding at once.
+The shift session clocks all eight tiles, so the top's shift run is that
+session. The results are listed below.
 
 .. table:: Static drop at SS
 
-   ======  ================================  =========  ========  ========  =====  =================================
+   ======  ================================  =========  ========  ========  =====  ======================
    Level   Workload                          Power      VDD drop  VSS drop  Share  Run
-   ======  ================================  =========  ========  ========  =====  =================================
-   Tile    Busiest round, sign-off           1.768 mW   0.110%    0.119%    0.6%   ``tile_func``, 9d0a48d, run 26
-   Top     Busiest round, sign-off           19.223 mW  0.704%    0.716%    1.8%   ``top_func``, 9d0a48d, run 27
-   Tile    Decode phases of round 18         3.276 mW   0.216%    0.228%    0.6%   ``tile_func``, 132caf8, run 20
-   Top     Decode phases of round 18         31.363 mW  0.932%    0.885%    1.8%   ``top_func``, 132caf8, run 24
-   Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``, 9d0a48d, run 26
-   Top     Shift, session 0                  15.196 mW  0.243%    0.254%    1.8%   ``top_shift0``, 9d0a48d, run 27
-   ======  ================================  =========  ========  ========  =====  =================================
+   ======  ================================  =========  ========  ========  =====  ======================
+   Tile    Decode window of tile 0           3.838 mW   0.246%    0.265%    0.6%   ``tile_func``
+   Top     Busiest round, tiles at 3.838 mW  35.789 mW  0.895%    0.881%    1.8%   ``top_func``
+   Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``
+   Top     Shift, session 0                  15.196 mW  0.243%    0.254%    1.8%   ``top_shift0``
+   Tile    Whole busiest round (former)      1.768 mW   0.110%    0.119%    0.6%   ``tile_round``
+   ======  ================================  =========  ========  ========  =====  ======================
 
-Runs 24 and 27 have the same grid; run 27 adds a buffer at one input port.
-The busiest-round and shift rows were made by scripts/shift_power.sh on
-the final layouts of the clean-checkout sign-off (runs 26 and 27), and the
-busiest-round rows equal the whole sign-off's figures. The decode-phase
-rows come from the probe version of the workload run at commit 132caf8,
-which the present scripts no longer reproduce. The top's drop at decode-phase
-current is worst at a clock buffer of the intake at the spine's west end
-(8.0, 85.6 um), and the tile's at a clock leaf buffer. At that current the
-two levels add to 1.16%, against 2.4%. The stream average at SS (8.04 mW
-for the block with the tiles at 0.402 mW) dropped 0.553%, and at TT the
-former layout of run 19 read 0.909% at 9.422 mW. The drop maps of the busiest-round and shift runs are shown below.
+The runs were made by scripts/shift_power.sh at commit 4feebd7, on the
+layouts of the clean-checkout sign-off at commit 4b1ca52, which are byte
+for byte those of runs 26 and 27. The last row is the tile's former
+sign-off window, over which release 1.0 counted every tile at 1.768 mW
+and the block at 19.223 mW (0.716%). Tile 0's decode window is 14 cycles
+longer than its decode phase, which was measured once with a probe that
+is not kept: 4 cycles of intake latency ahead of the load and 10 of
+output latency after the commit, with no wait in the round-robin. The
+tile idles in those cycles, so the window's average power lies below
+that of the decode phase alone, by at most a sixth (14 of 83 cycles). The two
+levels add to 1.16% at the peak, against 2.4%. The top's drop is worst
+at a clock buffer of the intake at the spine's west end (8.0, 86.1 um),
+and the tile's at a clock leaf buffer.
+
+Earlier figures are kept for history. A probe version of the workload run
+at commit 132caf8 read the tiles' phase ports inside the tile, which the
+sign-off does not allow, and gave 3.276 mW a tile and 31.363 mW for the
+block (0.932%) over the decode phases of another round. The stream
+average at SS (8.04 mW for the block with the tiles at 0.402 mW) dropped
+0.553%, and at TT the former layout of run 19 read 0.909% at 9.422 mW.
+The drop maps of the peak and shift runs are shown below.
 
 .. image:: images/drop_top_func.png
    :width: 500
-   :alt: Drop map of the top, busiest round of the dense workload
+   :alt: Drop map of the top at the decode-phase peak of the dense workload
 
 .. image:: images/drop_top_shift0.png
    :width: 500
@@ -204,7 +209,7 @@ former layout of run 19 read 0.909% at 9.422 mW. The drop maps of the busiest-ro
 
 .. image:: images/drop_tile_func.png
    :width: 300
-   :alt: Drop map of the tile, busiest round of the dense workload
+   :alt: Drop map of the tile over tile 0's decode window
 
 .. image:: images/drop_tile_shift.png
    :width: 300

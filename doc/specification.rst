@@ -382,8 +382,11 @@ M2 to M6 to the mesh wiring as the drop allows.
 The drop limit is 3% per rail at 1.25 times the peak workload's power,
 which is 2.4% at the workload's own power. The peak workload's power is
 taken at SS over the decode phases of the dense workload's busiest round,
-when every tile decodes at once (the run prints that window as
-``peak_start_ns`` and ``peak_end_ns``). A decode phase lasts up to 130 ns,
+when every tile decodes at once. The workload run prints that round's
+window as ``peak_start_ns`` and ``peak_end_ns``, and tile 0's own decode
+window in it as ``decode_start_ns`` and ``decode_end_ns``. The tile is
+judged over its decode window, and the top over the round with every tile
+counted at its decode-window power. A decode phase lasts up to 130 ns,
 far longer than the grid's time constant, so its current is the grid's
 static load. The levels' drops add, so the
 top is given 1.8% (bumps to the tile pins and spine cells) and the tile
@@ -399,9 +402,9 @@ additive power model of the thesis on power-constrained block-test
 scheduling (chapter 4, list scheduling): each session's shift power is
 the sum of its tiles' and the spine's, and must stay under the functional
 peak. Measured at SS by simulation on the final netlists, a shifting tile
-draws 1.725 mW, against a functional peak of 31.363 mW with every tile
-decoding at 3.276 mW, so all eight tiles and the spine shift in one
-session. The table (interface section 7) is the one that list scheduling
+draws 1.725 mW and session 0 draws 15.196 mW, against a functional peak of
+35.789 mW with every tile decoding at 3.838 mW, so all eight tiles and
+the spine shift in one session. The table (interface section 7) is the one that list scheduling
 gives. The measurement is given in the Cumnock-QDEC shift sessions
 document.
 

@@ -13,7 +13,7 @@ In ``shift`` the test controller decodes ``scan_session`` into the set of
 tiles whose clocks run, and the other tiles' clocks stop. The spine's two
 chains shift in every session. A session's shift power must stay under
 the block's functional peak, the power of the dense workload's busiest
-round at SS. Sessions are sized with the constant additive power model of
+round at SS with every tile at the power of its own decode phase. Sessions are sized with the constant additive power model of
 the thesis on power-constrained block-test scheduling (chapter 3, section
 3.3) and its list scheduling (chapter 4, section 4.2), from the shift
 power of one tile and of the spine, measured by simulation on the final
@@ -22,9 +22,10 @@ netlists.
 The RTL implements the table of the Cumnock-QDEC interface (section 7),
 which is the one that list scheduling gives (section 3): one session of
 all eight tiles. Its figures are listed below. The shift runs are those of
-scripts/shift_power.sh, named by their output folders (section 2), and
-the functional peak is that of the whole sign-off of the top, all on the
-layouts of the clean-checkout sign-off at commit 9d0a48d (runs 26 and 27).
+scripts/shift_power.sh at commit 4feebd7, named by their output folders
+(section 2), and the functional peak is that of its run ``top_func``, all
+on the layouts of the clean-checkout sign-off at commit 4b1ca52, which
+are byte for byte those of runs 26 and 27.
 
 .. table:: Sessions
 
@@ -32,7 +33,7 @@ layouts of the clean-checkout sign-off at commit 9d0a48d (runs 26 and 27).
    Session  Tiles     Shift power  Functional  Share    Tile drop  Top drop    Runs
                                    peak
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
-   0        0 to 7    15.196 mW    19.223 mW   79.1%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
+   0        0 to 7    15.196 mW    35.789 mW   42.5%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
    1 to 7   none      \-           \-          \-       \-         \-          not run
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
 
@@ -89,10 +90,10 @@ the power of its own tile run. The measured figures are listed below.
    ====================================  =========  ================================
    Item                                  Power      Run
    ====================================  =========  ================================
-   Tile, dense workload, busiest round   1.768 mW   Whole sign-off of the tile
+   Tile, dense workload, decode window   3.838 mW   ``tile_func``
    Tile, shifting                        1.725 mW   ``tile_shift``
    Tile, stopped (leakage)               0.051 mW   ``tile_shift``
-   Block, dense workload, busiest round  19.223 mW  Whole sign-off of the top
+   Block, dense workload, peak           35.789 mW  ``top_func``
    Spine, shifting (own cells)           1.398 mW   ``top_shift0``
    ====================================  =========  ================================
 
@@ -109,7 +110,7 @@ In the constant additive model each block test draws a fixed power while
 it runs, and a session draws the sum of its tests. Here a session draws
 the spine's shift power, the shift power of each of its tiles, and the
 leakage of each stopped tile, which is 1.808 mW with no tile shifting and
-1.674 mW more for each tile. Under the functional peak of 19.223 mW a
+1.674 mW more for each tile. Under the functional peak of 35.789 mW a
 session can hold all eight tiles (15.196 mW).
 
 List scheduling takes the tests longest first, then highest power first.
@@ -120,8 +121,12 @@ the first session.
 
 The three sessions of the earlier table (three, three and two tiles) were
 sized against the stream average of the workload at TT, 9.422 mW, which
-took a decoding tile at 0.417 mW. Measured over the busiest round at SS,
-the peak is 2.0 times higher, so one session now holds every tile. The
+took a decoding tile at 0.417 mW. The table of one session was first
+derived against the whole busiest round at SS with every tile at 1.768 mW
+(19.223 mW, commit 132caf8), and list scheduling against the decode-phase
+peak of 35.789 mW (scripts/shift_sessions.py on the runs of commit
+4feebd7) gives the same table, so the RTL and the shift drops are
+unchanged. The
 spine shifts in every session and its chains are the longest (2,433
 flops), so one session takes a third of the shift time of three.
 
@@ -133,8 +138,8 @@ every session that shifts the tile: 0.049% (run ``tile_shift``), against
 its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.243%
 on VDD (run ``top_shift0``), against the 1.8% share, so a shifting tile
 sees at most 0.30% against the 2.4% limit. The functional peak gives
-0.716% at the top and 0.119% in the tile (whole sign-off of each
-level).
+0.895% at the top and 0.265% in the tile (runs ``top_func`` and
+``tile_func``).
 
 5 Limits of the figures
 =======================
@@ -149,8 +154,10 @@ The figures rest on these conditions:
 * The model uses the window's average power. A single shift cycle can
   draw more, which the thesis notes makes the average an optimistic
   measure (chapter 3, section 3.3.1).
-* The functional peak's window holds up to about 30 cycles of output
-  queueing after the last commit, so it lies a little below the power of
-  the decode phases alone.
+* Tile 0's decode window, seen at the block's ports, holds 14 cycles of
+  intake and output latency beside its 69-cycle decode phase, so the
+  tile's figure lies below the power of the decode phase alone by at most
+  a sixth. The spine's window, the whole round, holds up to about 60
+  cycles of output queueing of the other patches.
 * The functional inputs toggle at random during the shift window, which a
   tester would hold.
