@@ -86,8 +86,8 @@ sign-off, and runs/signoff.csv still holds the power of release 1.0. The
 next whole sign-off with ``--record`` renews it. A record run of the power
 and drop checks alone (``--only power,ir --record`` at commit b8191d9)
 was tried and not kept: the tile's run gave 3.838 mW, but the top's run
-counted no tile power (``macro_power_mw`` 0, 5.081 mW in all), because
-the top takes a tile's power from that tile's whole run. scripts/shift_power.sh
-gives the tiles' power to the top explicitly for that reason. The top's
+counted no tile power (``macro_power_mw`` 0, 5.081 mW in all). The cause
+was not traced. scripts/shift_power.sh gives the tiles' power to the top
+explicitly, and the whole sign-off counted them at release 1.0. The top's
 window was not compared with shorter windows that might draw more at the
 spine.
