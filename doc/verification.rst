@@ -150,7 +150,8 @@ tiles gives the peak window, from its first round's last beat to its last
 message's first beat. Ties go to the shorter window, then to the earlier
 round. This is the busiest phase of the workload, whose current the power
 grid must carry. A span holds the intake and output latency as well, and
-the last messages can wait up to about 30 cycles in the output's
+the last messages can wait up to about 60 cycles (33 to 61 for tiles
+1, 2 and 4 in the busiest round) in the output's
 round-robin, so the window's average power lies a little below that of
 the decode phases alone. The run fails when no such round exists, which
 was seen on a copy whose search skipped every round.
