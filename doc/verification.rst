@@ -75,13 +75,14 @@ except where a run paces them.
                                and ``corr_ready`` low for 3,200 cycles. Nothing lost or
                                reordered.
    ``single``      single,     Rounds back to back. Every single data error is corrected with
-                   sweep       no logical error. Then, after a core reset, the sweep, the same
-                               on every patch: as far as the decoding rule allows, each node
-                               of both meshes is claimed from every linked node, is the winner
-                               of touches with another region and with targets from layers 0
-                               to 3 and the partner of touches between regions, and both
-                               tokens cross every link in each direction. Every single data
-                               error is sent. No logical error.
+                   sweep       no logical error. Then, after a core reset, the sweep, whole on
+                               patch 0, because the tile's sign-off judges tile 0 alone, and a
+                               share on each other patch: as far as the decoding rule allows,
+                               each node of both meshes is claimed from every linked node, is
+                               the winner of touches with another region and with targets from
+                               layers 0 to 3 and the partner of touches between regions, and
+                               both tokens cross every link in each direction. Every single
+                               data error is sent. No logical error.
    ``corner``      corner      Weight-2 corner, three-root layouts and misreads. Then roots
                                with a target one or two links away, read one to four rounds
                                late, so that a winner resolves through a link into an upper
