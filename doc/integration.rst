@@ -232,11 +232,17 @@ flat slack.
 The largest setup differences are on paths out of the tiles to the scan
 outputs (``scan_out[2]`` in func and ``scan_out[14]`` in shift), where the
 views are pessimistic. They are about 5% of the tile's clock-to-output arc
-(about 400 ps at SS), which is the size of the block's late derate on
-that arc. The cause was not traced further. The largest hold differences
-are at the tile inputs (``round_z[48]`` of tile 0 at SS, ``round_z[33]``
-at FF), where the views read more slack than flat timing. Wherever a view
-reads more hold slack, flat timing still gives at least 26.7 ps (FF).
+(about 400 ps at SS), which is the size of the block's late derate on that
+arc. The derate is not counted twice there. In one OpenSTA session on the
+run 26 tile, which is not kept as a script, the SS view gives 319.6 ps
+from ``clk`` to ``scan_out[2]`` at the 5 fF budget load, which is the
+tile's own arrival timed alone with its derates set to 1.0, while with the
+derates of 0.95 and 1.05 the tile reads 335.6 ps. The view's arc is thus
+nominal, and the block's derate is applied to it once. The cause of the
+difference was not traced further. The largest hold differences are at the
+tile inputs (``round_z[48]`` of tile 0 at SS, ``round_z[33]`` at FF),
+where the views read more slack than flat timing. Wherever a view reads
+more hold slack, flat timing still gives at least 26.7 ps (FF).
 
 The comparison fails if any compared endpoint differs by more than 25 ps
 either way. A derate of 5% counted once more or once less on the longest
