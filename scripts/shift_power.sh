@@ -77,6 +77,10 @@ python3 scripts/bump_sources.py --bumps "$BUMPS" --out "$OUT/top_shift.toml" \
 pids=()
 run top_func signoff/qdec_top.toml -j 1 -D "power_file=$OUT/top_func.toml" &
 pids+=($!)
+# The whole busiest round, the top's window before release 1.1
+run top_round signoff/qdec_top.toml -j 1 -D "power_file=$OUT/top_func.toml" \
+    -D power_from=peak_start_ns -D power_to=peak_end_ns &
+pids+=($!)
 for session in $SESSIONS; do
     # At most TOP_RUNS runs at a time, one thread each
     if [ ${#pids[@]} -ge "$TOP_RUNS" ]; then

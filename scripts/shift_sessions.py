@@ -66,6 +66,7 @@ def main():
         tile_round  = read_run(folder / "tile_round")
         tile_shift  = read_run(folder / "tile_shift")
         block_func  = read_run(folder / "top_func")
+        block_round = read_run(folder / "top_round")
         spine_shift = [read_run(folder / f"top_shift{session}") for session in range(len(RTL_SESSIONS))]
     except (OSError, KeyError, ValueError) as error:
         print(f"shift_sessions: {error}", file=sys.stderr)
@@ -83,7 +84,7 @@ def main():
     print("Measured power (mW) and drop (% of supply)")
     rows = [("tile, decode phase", tile_func), ("tile, whole busiest round", tile_round),
             ("tile, shift", tile_shift),
-            ("block, dense workload", block_func)]
+            ("block, decode phase", block_func), ("block, whole busiest round", block_round)]
     rows += [(f"top, session {session}, 8 tiles on", run) for session, run in enumerate(spine_shift)]
     for label, run in rows:
         figures = run["figures"]

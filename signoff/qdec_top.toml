@@ -8,12 +8,14 @@ patience = 4
 
 # Power run, the dense workload unless -D names another. The power file holds
 # the bump feed points, and in a shift run the tiles' own shift power, both
-# written by scripts/bump_sources.py.
+# written by scripts/bump_sources.py. The spine is judged over tile 0's
+# decode phase of the busiest round, as the tile is, which drew more than
+# the whole round (35.833 against 35.789 mW, runs/power_peak.rst).
 [vars]
 power_mode     = "func"
 power_workload = "test=workload"
-power_from     = "peak_start_ns"
-power_to       = "peak_end_ns"
+power_from     = "decode_start_ns"
+power_to       = "decode_end_ns"
 power_corner   = "SS"
 power_file     = "signoff/qdec_top_bumps.toml"
 
@@ -22,8 +24,8 @@ synth = "build/top/synth/qdec_top.v"
 def   = "build/top/final/qdec_top.def"
 gds   = "build/top/final/qdec_top.gds"
 
-# Power and drop over the workload's busiest round, at the corner of the
-# specification's targets
+# Power and drop over tile 0's decode phase of the busiest round, at the
+# corner of the specification's targets
 [power]
 corner   = "$power_corner"
 mode     = "$power_mode"
