@@ -161,14 +161,15 @@ from the bumps down to the tile straps.
 The drop budget is 1.8% for the block level and 0.6% within a tile
 (Cumnock-QDEC specification, section 8). Drop is taken at SS at the
 peak of the dense workload, the decode phases of its busiest round with
-every tile decoding at once. There the block draws 35.789 mW, each tile
-counted at 3.838 mW, and drops 0.895% on VDD, its worse rail. The tile
+every tile decoding at once. There the block draws 35.833 mW, each tile
+counted at 3.838 mW, and drops 0.905% on VDD, its worse rail. The tile
 draws 3.838 mW over its decode window and drops 0.265% on VSS. The block
 is fed at three points on each bump's own M9 strap (at the bump centre
 and 6 um either side), and the tile over its M6 supply pins. The figures
 are static and come from the sign-off power and drop checks alone, in the
-runs ``tile_func`` and ``top_func`` of commit 4feebd7 that the power grid
-plan names (Cumnock-QDEC power grid, section 7).
+run ``tile_func`` of commit 4feebd7 and the run ``top_func`` over tile 0's
+decode window of commit b8191d9 that the power grid plan names
+(Cumnock-QDEC power grid, section 7).
 
 4 Clocks and modes
 ==================

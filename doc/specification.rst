@@ -403,7 +403,7 @@ scheduling (chapter 4, list scheduling): each session's shift power is
 the sum of its tiles' and the spine's, and must stay under the functional
 peak. Measured at SS by simulation on the final netlists, a shifting tile
 draws 1.725 mW and session 0 draws 15.196 mW, against a functional peak of
-35.789 mW with every tile decoding at 3.838 mW, so all eight tiles and
+35.833 mW with every tile decoding at 3.838 mW, so all eight tiles and
 the spine shift in one session. The table (interface section 7) is the one that list scheduling
 gives. The measurement is given in the Cumnock-QDEC shift sessions
 document.

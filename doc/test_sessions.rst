@@ -23,9 +23,11 @@ The RTL implements the table of the Cumnock-QDEC interface (section 7),
 which is the one that list scheduling gives (section 3): one session of
 all eight tiles. Its figures are listed below. The shift runs are those of
 scripts/shift_power.sh at commit 4feebd7, named by their output folders
-(section 2), and the functional peak is that of its run ``top_func``, all
-on the layouts of the clean-checkout sign-off at commit 4b1ca52, which
-are byte for byte those of runs 26 and 27.
+(section 2). The functional peak is that of the run ``top_func`` over
+tile 0's decode window, made at commit b8191d9 with that window, as the
+script runs it from commit f139fe1. All are on the layouts of the
+clean-checkout sign-off at commit 4b1ca52, which are byte for byte those
+of runs 26 and 27.
 
 .. table:: Sessions
 
@@ -33,7 +35,7 @@ are byte for byte those of runs 26 and 27.
    Session  Tiles     Shift power  Functional  Share    Tile drop  Top drop    Runs
                                    peak
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
-   0        0 to 7    15.196 mW    35.789 mW   42.5%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
+   0        0 to 7    15.196 mW    35.833 mW   42.4%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
    1 to 7   none      \-           \-          \-       \-         \-          not run
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
 
@@ -70,7 +72,8 @@ runs at the shift period, as on a tester. A stopped tile's clock pin then
 shows no faster period than the shift mode signs off. Each sign-off
 configuration selects the mode, the workload, the window and the corner
 through its ``[vars]`` entries, which default to the dense workload in
-``func``, its busiest round ``peak_start_ns`` to ``peak_end_ns``, and SS.
+``func``, tile 0's decode window ``decode_start_ns`` to ``decode_end_ns``
+of its busiest round, and SS.
 A shift run of the tile is, for example:
 
 .. code-block:: sh
@@ -93,7 +96,7 @@ the power of its own tile run. The measured figures are listed below.
    Tile, dense workload, decode window   3.838 mW   ``tile_func``
    Tile, shifting                        1.725 mW   ``tile_shift``
    Tile, stopped (leakage)               0.051 mW   ``tile_shift``
-   Block, dense workload, peak           35.789 mW  ``top_func``
+   Block, dense workload, peak           35.833 mW  ``top_func``
    Spine, shifting (own cells)           1.398 mW   ``top_shift0``
    ====================================  =========  ================================
 
@@ -110,7 +113,7 @@ In the constant additive model each block test draws a fixed power while
 it runs, and a session draws the sum of its tests. Here a session draws
 the spine's shift power, the shift power of each of its tiles, and the
 leakage of each stopped tile, which is 1.808 mW with no tile shifting and
-1.674 mW more for each tile. Under the functional peak of 35.789 mW a
+1.674 mW more for each tile. Under the functional peak of 35.833 mW a
 session can hold all eight tiles (15.196 mW).
 
 List scheduling takes the tests longest first, then highest power first.
@@ -124,9 +127,11 @@ sized against the stream average of the workload at TT, 9.422 mW, which
 took a decoding tile at 0.417 mW. The table of one session was first
 derived against the whole busiest round at SS with every tile at 1.768 mW
 (19.223 mW, commit 132caf8), and list scheduling against the decode-phase
-peak of 35.789 mW (scripts/shift_sessions.py on the runs of commit
-4feebd7) gives the same table, so the RTL and the shift drops are
-unchanged. The
+peak gives the same table, so the RTL and the shift drops are unchanged:
+against 35.789 mW over the whole round (scripts/shift_sessions.py on the
+runs of commit 4feebd7), and against 35.833 mW over tile 0's decode window
+(the top's ``top_func`` at commit b8191d9, runs/power_peak.rst,
+section 5). The
 spine shifts in every session and its chains are the longest (2,433
 flops), so one session takes a third of the shift time of three.
 
@@ -138,7 +143,7 @@ every session that shifts the tile: 0.049% (run ``tile_shift``), against
 its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.243%
 on VDD (run ``top_shift0``), against the 1.8% share, so a shifting tile
 sees at most 0.30% against the 2.4% limit. The functional peak gives
-0.895% at the top and 0.265% in the tile (runs ``top_func`` and
+0.905% at the top and 0.265% in the tile (runs ``top_func`` and
 ``tile_func``).
 
 5 Limits of the figures
@@ -157,7 +162,8 @@ The figures rest on these conditions:
 * Tile 0's decode window, seen at the block's ports, holds 14 cycles of
   intake and output latency beside its 69-cycle decode phase, so the
   tile's figure lies below the power of the decode phase alone by at most
-  a sixth. The spine's window, the whole round, holds up to about 60
-  cycles of output queueing of the other patches.
+  a sixth. The spine's window is the same. Over the whole round, which
+  holds up to about 60 cycles of output queueing of the other patches,
+  the block drew less (35.789 mW).
 * The functional inputs toggle at random during the shift window, which a
   tester would hold.

@@ -159,7 +159,7 @@ was seen on a copy whose search skipped every round.
 
 Tile 0 decodes for only part of the peak window, so the run also gives
 tile 0's own busy span in the busiest round, the decode window, over which
-the hardened tile's power can be taken. It runs from the last beat of patch 0's round in that round to the first
+the sign-off takes the power of the hardened tile and of the block. It runs from the last beat of patch 0's round in that round to the first
 beat of the message that its decode phase commits, that of patch 0's
 round W - 1 earlier, rounded out to whole nanoseconds like the peak
 window, and a note gives its length in cycles. It holds the intake and
