@@ -1,5 +1,7 @@
 name,figure,value
 qdec_tile,bench_decode_cycles,156
+qdec_tile,bench_decode_end_ns,14153
+qdec_tile,bench_decode_start_ns,14083
 qdec_tile,bench_intake_stall_cycles,0
 qdec_tile,bench_peak_busy_cycles,1049
 qdec_tile,bench_peak_end_ns,14240
@@ -13,12 +15,14 @@ qdec_tile,excepted_endpoints,0
 qdec_tile,exceptions,2
 qdec_tile,hold_slack_ns,0.011388
 qdec_tile,period_ns,0.833333
-qdec_tile,power_mw,1.76775
+qdec_tile,power_mw,3.83845
 qdec_tile,setup_slack_ns,0.081507
 qdec_tile,synth_cells,24935
 qdec_tile,timed_endpoints,18958
 qdec_tile,wire_length_um,148552
 qdec_top,bench_decode_cycles,156
+qdec_top,bench_decode_end_ns,14153
+qdec_top,bench_decode_start_ns,14083
 qdec_top,bench_intake_stall_cycles,0
 qdec_top,bench_peak_busy_cycles,1049
 qdec_top,bench_peak_end_ns,14240
@@ -33,7 +37,7 @@ qdec_top,exceptions,16
 qdec_top,hold_slack_ns,0.005961
 qdec_top,max_delays_ns,0.833333
 qdec_top,period_ns,0.833333
-qdec_top,power_mw,19.2231
+qdec_top,power_mw,35.8333
 qdec_top,setup_slack_ns,0.047999
 qdec_top,synth_cells,11991
 qdec_top,timed_endpoints,21686
