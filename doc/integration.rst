@@ -243,7 +243,19 @@ nominal, and the block's derate is applied to it once. The cause of the
 difference was not traced further. The largest hold differences are at the
 tile inputs (``round_z[48]`` of tile 0 at SS, ``round_z[33]`` at FF),
 where the views read more slack than flat timing. Wherever a view reads
-more hold slack, flat timing still gives at least 26.7 ps (FF).
+more hold slack, flat timing still gives at least 26.7 ps (FF). At
+``round_z[48]`` of tile 0 at SS, two OpenSTA sessions like those of the
+comparison, on the run 26 and 27 layouts, not kept as scripts, split the
+16.0 ps difference in two. In the view the spine's inverter drives the
+pin's lumped capacitance (14.7 fF) and the data reach the pin 5.9 ps later
+than they reach the tile's input buffer in flat timing (8.5 fF). The
+view's hold arc, read at 42 ps of clock and 51 ps of data transition, is
+119.1 ps, where flat timing takes 129.4 ps from the pin: 172.5 ps of clock
+insertion in the tile and 5.5 ps of hold at the register, less 48.5 ps
+through the input buffer. Alone and at zero transition, the tile gives
+124.4 ps for the same arc, so the view's table follows the transitions at
+the pin differently from the tile's own cells. How much of that is the
+clock's transition and how much the data's was not split.
 
 The comparison fails if any compared endpoint differs by more than 25 ps
 either way. A derate of 5% counted once more or once less on the longest
