@@ -243,3 +243,92 @@ of section 5 again (flat setup +33.0 ps at SS, insertion delay 365.2 to
 390.9 ps, skew 25.7 ps at the block and 11.6 ps in a tile). The own proof
 that stands in for the tile's open item came in a later commit (5e11a25,
 ``make mutant-proof``), and it passed when run alone on the same RTL.
+
+8 Release 1.1
+=============
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` ran on a fresh clone of
+commit 40a7e0c with an empty build folder, in 107 minutes, with nothing
+else of the sign-off's size running. The top's power window changed
+while the tile was being judged (commit f139fe1), and that commit was
+pulled into the clone before the top's run began, so the tile was judged
+at 40a7e0c and the top at f139fe1. No file that the tile's run reads
+differs between the two. The rebuilt DEF files, routed netlists and
+synthesized netlists equal those of runs 26 and 27 byte for byte. The run
+wrote the decode-window power to runs/signoff.csv (commit 237fc7a): the
+tile 3.838 mW (1.768 mW before), the top 35.833 mW (19.223 mW before),
+and the two decode-window figures of the bench at each level.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+           (1 others proved equivalent) [open: tool: the command sets
+           mutant 25 aside only when its proof ... ends within 15 s of CPU time ...]
+   SIGNOFF OPEN qdec_tile (not signed off): 26 passed; open: mutants;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   OPEN  levels       0 of 1 items passed
+           fail qdec_tile: build/signoff/qdec_tile/report.json says OPEN
+   SIGNOFF OPEN qdec_top (not signed off): 28 passed; open: levels;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN PASS 4 chains, 9314 shift cycles
+   SCAN PASS 34 chains, 67969 shift cycles
+   RESET PASS 5 outputs known for 600 core_clk cycles
+   MUTANT PROOF PASS: tile mutant 25: X node 10 never strikes where the
+     inverted root-layer test would differ (17 s)
+   CLOCKS PASS
+
+The tile's survivors were 1, 5, 6, 21 and 25, with mutant 27 proved
+equivalent, as in the sign-off at 4b1ca52. The own proofs of mutants 21
+and 6 passed as well. Some report lines are quoted below.
+
+.. code-block:: text
+
+   qdec_tile  power  total     3.838 mW on the run test=workload, mode func, corner SS
+   qdec_tile  power  note: activity is counted from 14083 to 14153 ns of the run's 25477.5
+   qdec_tile  ir     drop/VSS  0.2646 % (at most 0.6), 1.67 mV at clkbuf_leaf_17_clk (67.014, 19.44)
+   qdec_top   power  total     35.83 mW on the run test=workload, mode func, corner SS
+   qdec_top   ir     drop/VDD  0.90508 % (at most 1.8), 5.7 mV at clkbuf_leaf_8__08125_ (8.046, 86.13)
+   qdec_top   slack  setup/func/SS  0.047999 ns, corr_ready to u_output.queue_count[2]
+   qdec_top   slack  hold/func/FF   0.005961 ns, u_intake.round_z[139] to u_intake.round_z[140]/SI
+
+Flat timing and the clock targets gave the figures of section 5 again:
+setup +33.0 ps and hold +25.1 ps at SS in func, hold +4.8 ps at FF in
+both modes, insertion delay 365.2 to 390.9 ps and skew 25.7 ps at the
+block, and 11.6 ps in a tile. The bench runs took 51 s at the tile and
+55 s at the top. The tile's bench build of this run, run twice with each
+sweep case in turn beside the top's sign-off, took 18.7 and 20.3 s for
+the ``single`` run with the former case and 8.4 and 7.5 s with the
+present one. Every tile mutant had the same verdict and the same catching
+run as in the mutant check of the tile at commit 105dcf2, on the former
+case.
+
+On the same build at commit 237fc7a, ``make signoff SIGNOFF_ARGS="--release
+-j 6"`` ran the release bars at both levels with the own checks again, in
+94 minutes, and ``make check-handoff`` ran beside it (26 minutes). The
+release bars fail an open item, so the tile failed on the listed mutant
+item alone, with the same survivors, and the top on levels alone. The
+record check matched every recorded figure at both levels. check-handoff
+passed, with the views against flat timing as in the integration notes
+(section 4), and each negative case failed as it must.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent) [open: tool: the command sets mutant 25 aside only ...]
+   PASS  record       23 of 23 items passed
+   SIGNOFF FAIL qdec_tile (not signed off): 27 passed; failed: mutants;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   FAIL  levels       0 of 1 items passed
+           fail qdec_tile: build/signoff/qdec_tile/report.json says FAIL
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL qdec_top (not signed off): 29 passed; failed: levels;
+     not applicable: frozen, antenna, rebuilt, faults
+   CLOCKS PASS
+   VIEW AGAINST FLAT PASS
+
+Release 1.1 is thus made with the listed item open: the only check that
+fails is the tile's mutant check, whose shortfall is mutant 25, which the
+command sets aside only where its own proof ends within its CPU limit,
+and which ``make mutant-proof`` proves harmless while ``scan_en`` is low.
