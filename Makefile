@@ -197,11 +197,18 @@ handoff_sdc = HANDOFF_MODE=$(3) HANDOFF_CORNER=ss HANDOFF_LIBS='$(SLOW_LIBS) $(4
 	$(LAYOUT_SCRIPT) flow/scripts/handoff_sdc.tcl > $($(1)_VIEWS)/$(3)_sdc.log 2>&1 && \
 	grep -v set_driving_cell $($(1)_VIEWS)/$(2)_$(3).sdc > $($(1)_VIEWS)/$(2)_$(3)_views.sdc
 
-# $(call block_view,LEVEL,CELL,MODE,CORNER,BLOCK_LIBS)
+# $(call block_view,LEVEL,CELL,MODE,CORNER,BLOCK_LIBS,FOLDER)
 block_view = LAYOUT_DB=$($(1)_RESULTS)/6_final.odb LAYOUT_SPEF=$($(1)_RESULTS)/6_final.spef \
 	VIEW_SDC=$($(1)_VIEWS)/$(2)_$(3)_views.sdc VIEW_LIBS='$(call view_libs,$(4)) $(5)' \
-	VIEW_LIB=$($(1)_VIEWS)/$(call view_file,$(2),$(3),$(4)) \
+	VIEW_LIB=$(6)/$(call view_file,$(2),$(3),$(4)) \
 	$(LAYOUT_SCRIPT) flow/scripts/block_views.tcl > $($(1)_VIEWS)/$(3)_$(4).log 2>&1
+
+# The tile's views as characterized, then with the boundary margins that
+# flat timing of the block calls for (integration notes, section 4)
+TILE_CHARACTERIZED := $(TILE_VIEWS)/characterized
+view_margins = python3 scripts/view_margins.py --corner $(3) \
+	$(TILE_CHARACTERIZED)/$(call view_file,qdec_tile,$(2),$(3)) $(1)/$(call view_file,qdec_tile,$(2),$(3)) \
+	>> $(TILE_VIEWS)/margins.log
 
 TILE_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_tile,$(mode)))
 TILE_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
@@ -209,14 +216,18 @@ TILE_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),
 
 $(TILE_STAMPS)/views.sum: $(TILE_FINAL)/qdec_tile.def FORCE
 	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_VIEW_SDCS) \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/tile_lef.tcl, \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/tile_lef.tcl \
+	  scripts/view_margins.py, \
 	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(TILE_VIEWS)/qdec_tile.lef: $(TILE_STAMPS)/views.sum
-	@mkdir -p $(TILE_VIEWS)
+	@mkdir -p $(TILE_VIEWS) $(TILE_CHARACTERIZED)
 	$(foreach mode,$(VIEW_MODES),$(call handoff_sdc,TILE,qdec_tile,$(mode)) &&) true
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,TILE,qdec_tile,$(mode),$(corner)) &&)) true
+	$(call block_view,TILE,qdec_tile,$(mode),$(corner),,$(TILE_CHARACTERIZED)) &&)) true
+	rm -f $(TILE_VIEWS)/margins.log
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call view_margins,$(TILE_VIEWS),$(mode),$(corner)) &&)) true
 	LAYOUT_DB=$(TILE_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/tile_lef.tcl > $(TILE_VIEWS)/lef.log 2>&1
 
@@ -388,7 +399,7 @@ $(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
 	$(foreach mode,$(VIEW_MODES), \
 	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner))) &&)) true
+	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(TOP_VIEWS)) &&)) true
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
 
@@ -413,8 +424,8 @@ check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record 
                  --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
 # The block timed with the tile views against flat timing of the set's own
-# netlists and parasitics, at SS and FF in both modes; --negative slows one
-# setup arc of a view copy, which must fail
+# netlists and parasitics, at SS and FF in both modes; --negative moves one
+# setup and one hold arc of view copies, and each must fail
 compare_flat   = python3 scripts/compare_flat.py --set $(HANDOFF_DIR) --work $(HANDOFF_CHECK)/flat \
                  --jobs $(CHECK_JOBS) --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
 

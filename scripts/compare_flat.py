@@ -28,10 +28,12 @@ HOLD_ENDPOINTS  = 200
 TILE_ENDPOINTS  = 50
 SESSION_SECONDS = 1800
 
-# Largest slack difference at one endpoint, either way. The integration
-# notes (section 4) derive it from the view's derates, boundary slews and
-# what the model leaves out.
-BOUND_PS = 25.0
+# Largest slack difference at one endpoint, view-based less flat. A view
+# may read less slack than flat timing by up to the pessimism bound, and
+# more by up to the optimism bound only. The integration notes (section 4)
+# derive both.
+OPTIMISM_PS  = 2.0
+PESSIMISM_PS = 25.0
 
 SPEF_JOIN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts", "spef_join.tcl")
 
@@ -120,6 +122,14 @@ foreach {{side delay count}} {{setup max {setup_count} hold min {hold_count}}} {
             puts [format "@@ end %s %s %.3f %s" $side $kind [get_property $end slack] [get_full_name [get_property $end endpoint]]]
         }}
     }}
+
+    # Tile pins that a negative case changes are compared whatever their slack
+    foreach pin {{{forced}}} {{
+        set objects [get_pins [lmap tile $tiles {{ string map {{[ \\[ ] \\]}} $tile/$pin }}]]
+        foreach end [find_timing_paths -to $objects -path_delay $delay -group_path_count [llength $tiles] -endpoint_path_count 1] {{
+            puts [format "@@ end %s into %.3f %s" $side [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+        }}
+    }}
 }}
 puts "@@ done"
 """
@@ -164,6 +174,40 @@ foreach {{side kind method name}} {{{queries}}} {{
     set slack [tcl::mathfunc::min {{*}}[lmap end $ends {{ get_property $end slack }}]]
     set worst [lindex $ends [lsearch -exact [lmap end $ends {{ get_property $end slack }}] $slack]]
     puts [format "@@ match %s %s %.3f %s %s" $side $kind $slack $name [get_full_name [get_property $worst endpoint]]]
+}}
+puts "@@ done"
+"""
+
+
+# Full paths of named endpoints in both sessions, to trace a difference. A
+# tile pin is an endpoint in the view-based session and a through point in
+# the flat one.
+PATHS = """\
+proc lookup {{name}} {{
+    foreach query {{get_pins get_ports}} {{
+        foreach form [list $name [string map {{[ \\[ ] \\]}} $name]] {{
+            set object [$query -quiet $form]
+            if {{[llength $object] == 1}} {{
+                return $object
+            }}
+        }}
+    }}
+    return ""
+}}
+
+foreach name {{{names}}} {{
+    set object [lookup $name]
+    if {{$object eq ""}} {{
+        puts "@@ missing $name"
+        continue
+    }}
+    set inside [expr {{[lsearch -exact $tiles [lindex [split $name /] 0]] >= 0}}]
+    set point [expr {{$inside && {flat} ? "-through" : "-to"}}]
+    foreach delay {{max min}} {{
+        puts "@@ path $name $delay"
+        report_checks $point $object -path_delay $delay -fields {{slew capacitance input_pins}} \\
+            -format full_clock_expanded -digits 2
+    }}
 }}
 puts "@@ done"
 """
@@ -234,7 +278,7 @@ def parse(label, code, text):
 # One corner and mode
 # ---------------------------------------------------------------------------
 
-def run_pair(arguments, handoff, work, corner, mode):
+def run_pair(arguments, handoff, work, corner, mode, forced=()):
     """View-based session, then the flat session on its worst endpoints."""
     libraries = {"ss": arguments.ss_libs, "ff": arguments.ff_libs}[corner]
     view = os.path.join(handoff, view_name(TILE, mode, corner))
@@ -259,7 +303,7 @@ def run_pair(arguments, handoff, work, corner, mode):
     fields["libraries"] = tcl_list(libraries + [view])
     fields["read"] = READ_VIEW.format(**fields)
     script = COMMON.format(**fields) + ENDPOINTS.format(setup_count=SETUP_ENDPOINTS, hold_count=HOLD_ENDPOINTS,
-                                                        tile_count=TILE_ENDPOINTS)
+                                                        tile_count=TILE_ENDPOINTS, forced=tcl_list(forced))
     with open(stem + "_view.tcl", "w") as handle:
         handle.write(script)
     viewed = parse(f"{mode} {corner} view", *run_sta(stem + "_view.tcl", stem + "_view.log"))
@@ -270,7 +314,9 @@ def run_pair(arguments, handoff, work, corner, mode):
     queries = []
     for side, count in (("setup", SETUP_ENDPOINTS), ("hold", HOLD_ENDPOINTS)):
         for kind, size in (("to", count), ("into", TILE_ENDPOINTS), ("out_of", TILE_ENDPOINTS)):
-            ranked = sorted(viewed["ends"].get((side, kind), {}).items(), key=lambda item: item[1])[:size]
+            ranked = sorted(viewed["ends"].get((side, kind), {}).items(), key=lambda item: item[1])
+            ranked = ranked[:size] + [item for item in ranked[size:]
+                                      if item[0].rsplit("/", 1)[-1] in forced]
             if not ranked:
                 fail(f"{mode} {corner} view: no {side} endpoint of kind {kind}")
             ends[(side, kind)] = ranked
@@ -295,22 +341,18 @@ def run_pair(arguments, handoff, work, corner, mode):
     if viewed["tiles"] != flat["tiles"]:
         fail(f"{mode} {corner}: tile instances differ between the two runs")
 
-    result = {"wns": {"view": viewed["wns"], "flat": flat["wns"]}, "worst": {}, "count": {}}
+    result = {"wns": {"view": viewed["wns"], "flat": flat["wns"]}, "ends": {}}
     for side in ("setup", "hold"):
-        worst = None
-        result["count"][side] = 0
+        compared = []
         for kind in ("to", "into", "out_of"):
             for name, slack in ends[(side, kind)]:
                 if (side, kind, name) not in flat["matches"]:
                     fail(f"{mode} {corner}: no flat {side} figure for {name} ({kind})")
                     continue
                 flat_slack, flat_end = flat["matches"][(side, kind, name)]
-                difference = slack - flat_slack
-                result["count"][side] += 1
-                if worst is None or abs(difference) > abs(worst["difference"]):
-                    worst = {"endpoint": name, "kind": kind, "flat_endpoint": flat_end, "view": slack,
-                             "flat": flat_slack, "difference": difference}
-        result["worst"][side] = worst
+                compared.append({"endpoint": name, "kind": kind, "flat_endpoint": flat_end, "view": slack,
+                                 "flat": flat_slack, "difference": slack - flat_slack})
+        result["ends"][side] = compared
     return result
 
 
@@ -321,32 +363,39 @@ def run_pair(arguments, handoff, work, corner, mode):
 def report(results):
     print()
     print(f"  {'mode corner':<12} {'side':<6} {'view ps':>8} {'flat ps':>8} {'ends':>5} "
-          f"{'max diff':>9} {'bound':>6}  endpoint of the largest difference")
+          f"{'optimism':>9} {'pessimism':>10}  endpoints of the largest differences")
     for (mode, corner), result in sorted(results.items()):
         if result is None:
             print(f"  {mode + ' ' + corner:<12} {'-':<6} {'-':>8} {'-':>8}")
             continue
         for side in ("setup", "hold"):
-            worst = result["worst"][side]
-            count = result["count"][side]
-            if worst is None:
+            compared = result["ends"][side]
+            if not compared:
                 fail(f"{mode} {corner} {side}: no endpoint compared")
                 continue
-            verdict = "ok" if abs(worst["difference"]) <= BOUND_PS else "FAIL"
+            high = max(compared, key=lambda end: end["difference"])
+            low = min(compared, key=lambda end: end["difference"])
             print(f"  {mode + ' ' + corner:<12} {side:<6} {result['wns']['view'][side]:8.1f} "
-                  f"{result['wns']['flat'][side]:8.1f} {count:5d} {worst['difference']:+9.1f} {BOUND_PS:6.1f}  "
-                  f"{worst['endpoint']} {worst['kind']} ({worst['view']:.1f} against {worst['flat']:.1f} at "
-                  f"{worst['flat_endpoint']}) {verdict}")
-            if verdict != "ok":
-                fail(f"{mode} {corner} {side}: {worst['endpoint']} differs by {worst['difference']:+.1f} ps, "
-                     f"more than {BOUND_PS:.1f} ps")
+                  f"{result['wns']['flat'][side]:8.1f} {len(compared):5d} {high['difference']:+9.1f} "
+                  f"{low['difference']:+10.1f}  {high['endpoint']} {high['kind']} "
+                  f"({high['view']:.1f} against {high['flat']:.1f}), {low['endpoint']} {low['kind']} "
+                  f"({low['view']:.1f} against {low['flat']:.1f})")
+            for end in compared:
+                if end["difference"] > OPTIMISM_PS:
+                    fail(f"{mode} {corner} {side}: {end['endpoint']} reads {end['difference']:+.1f} ps more "
+                         f"slack by the view, more than {OPTIMISM_PS:.1f} ps")
+                elif end["difference"] < -PESSIMISM_PS:
+                    fail(f"{mode} {corner} {side}: {end['endpoint']} reads {-end['difference']:.1f} ps less "
+                         f"slack by the view, more than {PESSIMISM_PS:.1f} ps")
+    print(f"\n  Bounds: a view may read {OPTIMISM_PS:.1f} ps more slack than flat timing, "
+          f"and {PESSIMISM_PS:.1f} ps less.")
 
 
-def compare(arguments, handoff, work, pairs):
+def compare(arguments, handoff, work, pairs, forced=()):
     os.makedirs(work, exist_ok=True)
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_pair, arguments, handoff, work, corner, mode): (mode, corner)
+        futures = {pool.submit(run_pair, arguments, handoff, work, corner, mode, forced): (mode, corner)
                    for corner, mode in pairs}
         for future in concurrent.futures.as_completed(futures):
             try:
@@ -364,23 +413,29 @@ def compare(arguments, handoff, work, pairs):
 # Negative case
 # ---------------------------------------------------------------------------
 
-# A copy of the tile's functional SS view with one setup arc slowed. The pin
-# is an input whose setup check is among the block's worst at SS.
-BROKEN_PIN    = "scan_in[3]"
-BROKEN_PAIR   = ("ss", "func")
-EXTRA_SETUP   = 40.0
+# Two copies of a tile view, each with one arc moved, and each must fail at
+# its pin. The setup arc of scan_in[3], an input whose setup check is among
+# the block's worst at SS, is slowed by far more than the pessimism bound.
+# The hold arc of the tile input that reads the most hold slack against flat
+# timing at FF is lowered until it reads just more than the optimism bound,
+# from its difference in the last comparison of the same set.
+SETUP_PIN   = "scan_in[3]"
+SETUP_PAIR  = ("ss", "func")
+SETUP_EXTRA = 40.0
+HOLD_PAIR   = ("ff", "func")
+HOLD_BEYOND = 0.5
 
 
-def slow_setup_arc(source, target, pin, extra):
+def move_arc(source, target, pin, timing_type, extra):
     with open(source) as handle:
         lines = handle.readlines()
     start = next((index for index, line in enumerate(lines) if line.strip() == f'pin("{pin}") {{'), None)
     if start is None:
         raise ValueError(f"no pin {pin} in {source}")
     arc = next((index for index in range(start, len(lines))
-                if "timing_type : setup_rising" in lines[index]), None)
+                if f"timing_type : {timing_type}" in lines[index]), None)
     if arc is None or any(line.strip().startswith("pin(") for line in lines[start + 1:arc]):
-        raise ValueError(f"no setup arc on {pin} in {source}")
+        raise ValueError(f"no {timing_type} arc on {pin} in {source}")
 
     # Every value of the arc's rise and fall tables, up to the group's end
     def shifted(match):
@@ -403,35 +458,121 @@ def slow_setup_arc(source, target, pin, extra):
         lines[index] = line
         index += 1
     if not changed:
-        raise ValueError(f"no table values under the setup arc of {pin}")
+        raise ValueError(f"no table values under the {timing_type} arc of {pin}")
     with open(target, "w") as handle:
         handle.writelines(lines)
     return changed
 
 
-def negative(arguments):
-    broken = os.path.join(arguments.work, "broken")
-    os.makedirs(broken, exist_ok=True)
-    corner, mode = BROKEN_PAIR
-    name = view_name(TILE, mode, corner)
+def broken_set(arguments, folder, name, pin, timing_type, extra):
+    """The hand-off set linked into folder, with one view's arc moved."""
+    os.makedirs(folder, exist_ok=True)
     for entry in os.listdir(arguments.set):
-        target = os.path.join(broken, entry)
+        target = os.path.join(folder, entry)
         if os.path.lexists(target):
             os.remove(target)
         if entry != name:
             os.symlink(os.path.abspath(os.path.join(arguments.set, entry)), target)
-    changed = slow_setup_arc(os.path.join(arguments.set, name), os.path.join(broken, name), BROKEN_PIN, EXTRA_SETUP)
-    print(f"Broken copy in {broken}: {changed} rows of setup values of {BROKEN_PIN} in {name} {EXTRA_SETUP:+.0f} ps")
+    changed = move_arc(os.path.join(arguments.set, name), os.path.join(folder, name), pin, timing_type, extra)
+    print(f"Broken copy in {folder}: {changed} rows of {timing_type} values of {pin} in {name} {extra:+.2f} ps")
 
-    compare(arguments, broken, os.path.join(arguments.work, "broken_sessions"), [BROKEN_PAIR])
-    caught = [entry for entry in failures
-              if entry.startswith(f"{mode} {corner} setup:") and f"/{BROKEN_PIN} differs" in entry]
-    print()
-    if not caught:
-        print("NEGATIVE CASE FAIL: the slowed setup arc passed")
+
+def nearest_hold_pin(arguments):
+    """Tile input of the hold pair with the largest difference, and that difference."""
+    corner, mode = HOLD_PAIR
+    path = os.path.join(arguments.work, "summary.json")
+    try:
+        with open(path) as handle:
+            summary = json.load(handle)
+        compared = summary[f"{mode}_{corner}"]["ends"]["hold"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ValueError(f"no hold figures of {mode} {corner} in {path} ({error!r}): run the comparison first")
+    inputs = [end for end in compared if end["kind"] == "into" and "/" in end["endpoint"]]
+    if not inputs:
+        raise ValueError(f"no tile input among the hold endpoints of {mode} {corner} in {path}")
+    nearest = max(inputs, key=lambda end: end["difference"])
+    return nearest["endpoint"].rsplit("/", 1)[1], nearest["difference"]
+
+
+def negative(arguments):
+    caught = []
+
+    # Setup arc slowed: the view reads far less slack
+    corner, mode = SETUP_PAIR
+    folder = os.path.join(arguments.work, "broken_setup")
+    broken_set(arguments, folder, view_name(TILE, mode, corner), SETUP_PIN, "setup_rising", SETUP_EXTRA)
+    before = len(failures)
+    compare(arguments, folder, os.path.join(arguments.work, "broken_setup_sessions"), [SETUP_PAIR])
+    found = [entry for entry in failures[before:]
+             if entry.startswith(f"{mode} {corner} setup:") and f"/{SETUP_PIN} reads" in entry]
+    print(f"\nSetup arc of {SETUP_PIN} {SETUP_EXTRA:+.1f} ps: {'failed' if found else 'PASSED'}")
+    caught.append(bool(found))
+
+    # Hold arc lowered to just beyond the optimism bound
+    corner, mode = HOLD_PAIR
+    try:
+        pin, difference = nearest_hold_pin(arguments)
+    except ValueError as error:
+        fail(str(error))
+        print(f"NEGATIVE CASE FAIL: {error}")
         return 1
-    print(f"NEGATIVE CASE PASS: the slowed setup arc failed the comparison ({len(failures)} faults)")
+    extra = -(OPTIMISM_PS - difference + HOLD_BEYOND)
+    folder = os.path.join(arguments.work, "broken_hold")
+    broken_set(arguments, folder, view_name(TILE, mode, corner), pin, "hold_rising", extra)
+    before = len(failures)
+    compare(arguments, folder, os.path.join(arguments.work, "broken_hold_sessions"), [HOLD_PAIR], forced=[pin])
+    found = [entry for entry in failures[before:]
+             if entry.startswith(f"{mode} {corner} hold:") and f"/{pin} reads" in entry]
+    print(f"\nHold arc of {pin} {extra:+.2f} ps (difference {difference:+.2f} ps before): "
+          f"{'failed' if found else 'PASSED'}")
+    caught.append(bool(found))
+
+    print()
+    if not all(caught):
+        print("NEGATIVE CASE FAIL: a moved arc passed the comparison")
+        return 1
+    print(f"NEGATIVE CASE PASS: both moved arcs failed the comparison ({len(failures)} faults)")
     return 0
+
+
+# ---------------------------------------------------------------------------
+# Paths
+# ---------------------------------------------------------------------------
+
+def paths(arguments):
+    corner, mode = arguments.pair
+    libraries = {"ss": arguments.ss_libs, "ff": arguments.ff_libs}[corner]
+    handoff = arguments.set
+    os.makedirs(arguments.work, exist_ok=True)
+    fields = {
+        "top": TOP, "tile": TILE, "gates": CLOCK_GATES, "gate_clock": GATE_CLOCK_PIN,
+        "sdc": os.path.abspath(os.path.join(handoff, f"{TOP}_{mode}.sdc")),
+        "top_netlist": os.path.abspath(os.path.join(handoff, f"{TOP}.v")),
+        "top_spef": os.path.abspath(os.path.join(handoff, f"{TOP}.spef")),
+        "tile_netlist": os.path.abspath(os.path.join(handoff, f"{TILE}.v")),
+        "tile_spef": os.path.abspath(os.path.join(handoff, f"{TILE}.spef")),
+        "spef_join": os.path.abspath(SPEF_JOIN),
+        "names": tcl_list(arguments.paths),
+    }
+    code = 0
+    for session in ("view", "flat"):
+        stem = os.path.join(arguments.work, f"paths_{mode}_{corner}_{session}")
+        fields["joined"] = os.path.abspath(stem + "_boundary.spef")
+        if session == "view":
+            fields["libraries"] = tcl_list(libraries + [os.path.join(handoff, view_name(TILE, mode, corner))])
+            fields["read"] = READ_VIEW.format(**fields)
+        else:
+            fields["libraries"] = tcl_list(libraries)
+            fields["read"] = READ_FLAT.format(**fields)
+        fields["flat"] = 1 if session == "flat" else 0
+        with open(stem + ".tcl", "w") as handle:
+            handle.write(COMMON.format(**fields) + PATHS.format(**fields))
+        status, text = run_sta(stem + ".tcl", stem + ".log")
+        if status != 0 or "@@ done" not in text.splitlines() or "@@ missing" in text:
+            fail(f"{mode} {corner} {session}: path session failed, see {stem}.log")
+            code = 1
+        print(f"{mode} {corner} {session}: {stem}.log")
+    return code
 
 
 # ---------------------------------------------------------------------------
@@ -446,7 +587,10 @@ def main():
     parser.add_argument("--ff-libs", nargs="+", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--negative", action="store_true",
-                        help="compare with a tile view whose setup arc is slowed, which must fail")
+                        help="compare with tile views whose setup or hold arc is moved, which must fail")
+    parser.add_argument("--paths", nargs="+", metavar="ENDPOINT",
+                        help="only report these endpoints' paths in both sessions of --pair")
+    parser.add_argument("--pair", nargs=2, metavar=("CORNER", "MODE"), default=("ss", "func"))
     arguments = parser.parse_args()
 
     if shutil.which("sta") is None:
@@ -456,6 +600,8 @@ def main():
         fail(f"--jobs {arguments.jobs}: one to three sessions at once")
         return 1
 
+    if arguments.paths:
+        return paths(arguments)
     if arguments.negative:
         return negative(arguments)
 
