@@ -445,6 +445,24 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
 	$(call check_handoff)
 	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
 
+# Figures that the integration notes (section 4) quote: the tile's SS view
+# tables against the tile timed alone at three inputs, and full paths of the
+# largest view-against-flat differences in both sessions
+VIEW_TABLE_PINS    := round_z[48] round_z[33] scan_in[1]
+BOUNDARY_ENDPOINTS := scan_out[2] u_tile0/round_z[48] u_tile5/scan_in[1]
+
+.PHONY: view-tables boundary-paths
+
+view-tables: $(HANDOFF_DIR)/MANIFEST.sha256
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/view_tables.py --view $(TILE_CHARACTERIZED)/qdec_tile_ss.lib \
+	  --netlist $(HANDOFF_DIR)/qdec_tile.v --spef $(HANDOFF_DIR)/qdec_tile.spef \
+	  --sdc $(TILE_VIEWS)/qdec_tile_func_views.sdc --libs $(SLOW_LIBS) \
+	  --pins $(foreach pin,$(VIEW_TABLE_PINS),'$(pin)') --log $(HANDOFF_CHECK)/view_tables.log
+
+boundary-paths: $(HANDOFF_DIR)/MANIFEST.sha256
+	$(call compare_flat,--pair ss func --paths $(foreach end,$(BOUNDARY_ENDPOINTS),'$(end)'))
+
 .PHONY: check-handoff
 
 check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256

@@ -196,79 +196,115 @@ that the tester drives is never left out of the chip's timing. They are
 generated from ``qdec_top_shift.sdc`` and ``qdec_top_handoff_shift.sdc`` in
 constraints/.
 
-In the views the setup and hold checks at the inputs carry the block's
-derates of 0.95 and 1.05, but the clock-to-output arcs and the insertion
-delays do not. With the same derates applied at the chip, the SS, TT and
-FF views of the run 15 layout agreed with flat timing of that layout
-within 1.2 ps on all 525 port checks.
+Each tile view is written in a session of its own corner and mode, from
+the hand-off SDC without driving cells. Its setup and hold checks at the
+inputs carry the block's derates of 0.95 and 1.05 (written without them,
+the SS view's hold arc at ``round_z[48]`` is 10.1 ps shorter), but the
+clock-to-output arcs and the insertion delays do not, so that the chip's
+own derates apply to them once. ``make view-tables`` compares the
+characterized SS tables with the tile timed alone at three inputs, at 0
+and 42 ps of clock and 0 and 51 ps of data transition. The 48 arcs agreed
+within 0.73 ps on the release 1.1 set, which is the interpolation between
+the tables' points.
+
+A view lumps the part of each boundary net that lies inside the tile at
+the pin, and its arcs start from an ideal ramp there. Flat timing sees the
+whole net as distributed RC, of which the driver sees only an effective
+part. The tile's long input wires (up to 16.2 fF at ``round_z[19]``) and
+its clock pin (8.8 fF) therefore make a view read late data at the inputs
+and a late clock at every register. The paths with the largest
+differences are listed below, from the path reports of
+``scripts/compare_flat.py --paths`` (``make boundary-paths``) on the
+release 1.1 set at SS.
+
+.. table:: Boundary nets in the view and in flat timing at SS
+
+   ==============================  =====================================  =====================================  ============
+   Path                            View                                   Flat                                   Difference
+   ==============================  =====================================  =====================================  ============
+   Spine to ``round_z[48]`` of     Spine inverter 36.1 ps into 14.7 fF    26.4 ps into 8.5 fF, 6.3 ps of wire,   +16.0 ps
+   tile 0, hold                    lumped, 2.5 ps of wire, hold arc       and the arc 10.1 ps longer             hold slack
+                                   119.1 ps
+   Spine to ``scan_in[1]`` of      Tile clock gate 34.8 ps into 8.3 fF    31.1 ps into 6.9 fF                    +5.5 ps
+   tile 5, setup                                                                                                 setup slack
+   Tile 0 to ``scan_out[2]``,      Clock gate 40.9 ps, spine buffer       36.7 ps and 57.8 ps at 30.3 ps,        -20.0 ps
+   setup                           63.4 ps at 48.2 ps of input            the arc 10.2 ps shorter                setup slack
+                                   transition
+   ==============================  =====================================  =====================================  ============
+
+The tile's views therefore carry explicit margins for the optimism, which
+scripts/view_margins.py adds to the characterized views (kept in
+build/tile/views/characterized). They are listed below with the largest
+optimism that each covers in the comparison on the release 1.1 set.
+
+.. table:: Boundary margins in the tile views
+
+   ======================  =======================  ==================  ================================
+   Arc                     SS and TT                FF                  Largest optimism (SS, FF)
+   ======================  =======================  ==================  ================================
+   Input hold              +1.5 ps per fF of pin    +0.9 ps per fF      +16.0 ps at 13.3 fF, +9.8 ps at
+                           capacitance                                  13.5 fF
+   Input setup             +7.0 ps                  +5.0 ps             +5.5 ps, +3.5 ps
+   Early clock-to-output   -10.0 ps                 -7.0 ps             +7.9 ps, +5.1 ps
+   ======================  =======================  ==================  ================================
+
+The hold margin follows the pin's capacitance, since the late data grow
+with the wire inside the tile, and inputs with short wires read 4 to 6 ps
+less hold slack by the view already, from the late clock. TT is not
+compared and takes the SS figures, because every delay is shorter there.
+The setup pessimism on paths out of the tiles is left in the views. It is
+largest on the long spine nets to the scan outputs, where the late clock
+at the tile pin, the clock-to-output arc and the spine buffer's slower
+input transition add 4.2, 10.2 and 5.7 ps at ``scan_out[2]``.
 
 ``make check-handoff`` repeats the comparison inside the block on the
-layouts of the clean-checkout sign-off at commit 4b1ca52 (byte-identical to
-runs 26 and 27), at SS and FF in both modes. scripts/compare_flat.py times
-the block's routed netlist and SPEF once with each tile as its view and
-once flat, with the tile's routed netlist and SPEF read with
-``read_spef -path`` for each of the eight instances and the halves of each
-boundary net joined at the tile pin. Both sessions of a pair read the same
-hand-off SDC of the block, one corner each. The 200 worst endpoints of the
-view-based run are compared, together with the 50 worst tile input pins
-and the 50 worst endpoints reached from a tile output, for setup and for
-hold. A tile input pin is matched with the worst flat path through that
-pin into the tile. The block's worst slacks are on spine paths and agree
-exactly, so the tile endpoints are what tests the views. The results are
-listed below, with each difference given as the view-based slack less the
-flat slack.
+layouts of the clean-checkout sign-off, at SS and FF in both modes.
+scripts/compare_flat.py times the block's routed netlist and SPEF once
+with each tile as its view and once flat, with the tile's routed netlist
+and SPEF read with ``read_spef -path`` for each of the eight instances and
+the halves of each boundary net joined at the tile pin. Both sessions of a
+pair read the same hand-off SDC of the block, one corner each. The 200
+worst endpoints of the view-based run are compared, together with the 50
+worst tile input pins and the 50 worst endpoints reached from a tile
+output, for setup and for hold. A tile input pin is matched with the worst
+flat path through that pin into the tile. The block's worst slacks are on
+spine paths and agree exactly, so the tile endpoints are what tests the
+views. The results on the release 1.1 set, with the margins, are listed
+below. Each difference is the view-based slack less the flat slack, so
+that a positive one is optimistic.
 
 .. table:: Tile views against flat timing
 
-   =====  ======  ==========  ==========  ===========  =========  =========  ==========
-   Mode   Corner  Setup view  Setup flat  Setup diff.  Hold view  Hold flat  Hold diff.
-                  (ps)        (ps)        (ps)         (ps)       (ps)       (ps)
-   =====  ======  ==========  ==========  ===========  =========  =========  ==========
-   func   SS      45.1        45.1        -20.0        25.1       25.1       +16.0
-   func   FF      206.9       206.9       -10.1        4.8        4.8        +9.8
-   shift  SS      381.1       381.1       -20.1        25.1       25.1       +16.0
-   shift  FF      615.4       615.4       -10.1        4.8        4.8        +9.8
-   =====  ======  ==========  ==========  ===========  =========  =========  ==========
+   =====  ======  ==========  ==========  ==============  ===============  =========  =========  ==============  ===============
+   Mode   Corner  Setup view  Setup flat  Setup largest   Setup largest    Hold view  Hold flat  Hold largest    Hold largest
+                  (ps)        (ps)        optimism (ps)   pessimism (ps)   (ps)       (ps)       optimism (ps)   pessimism (ps)
+   =====  ======  ==========  ==========  ==============  ===============  =========  =========  ==============  ===============
+   func   SS      45.1        45.1        0.0             20.0             25.1       25.1       0.0             10.5
+   func   FF      206.9       206.9       0.0             10.1             4.8        4.8        0.0             6.8
+   shift  SS      381.1       381.1       0.0             20.1             25.1       25.1       0.0             10.5
+   shift  FF      615.4       615.4       0.0             10.1             4.8        4.8        0.0             6.8
+   =====  ======  ==========  ==========  ==============  ===============  =========  =========  ==============  ===============
 
-The largest setup differences are on paths out of the tiles to the scan
-outputs (``scan_out[2]`` in func and ``scan_out[14]`` in shift), where the
-views are pessimistic. They are about 5% of the tile's clock-to-output arc
-(about 400 ps at SS), which is the size of the block's late derate on that
-arc. The derate is not counted twice there. In one OpenSTA session on the
-run 26 tile, which is not kept as a script, the SS view gives 319.6 ps
-from ``clk`` to ``scan_out[2]`` at the 5 fF budget load, which is the
-tile's own arrival timed alone with its derates set to 1.0, while with the
-derates of 0.95 and 1.05 the tile reads 335.6 ps. The view's arc is thus
-nominal, and the block's derate is applied to it once. The cause of the
-difference was not traced further. The largest hold differences are at the
-tile inputs (``round_z[48]`` of tile 0 at SS, ``round_z[33]`` at FF),
-where the views read more slack than flat timing. Wherever a view reads
-more hold slack, flat timing still gives at least 26.7 ps (FF). At
-``round_z[48]`` of tile 0 at SS, two OpenSTA sessions like those of the
-comparison, on the run 26 and 27 layouts, not kept as scripts, split the
-16.0 ps difference in two. In the view the spine's inverter drives the
-pin's lumped capacitance (14.7 fF) and the data reach the pin 5.9 ps later
-than they reach the tile's input buffer in flat timing (8.5 fF). The
-view's hold arc, read at 42 ps of clock and 51 ps of data transition, is
-119.1 ps, where flat timing takes 129.4 ps from the pin: 172.5 ps of clock
-insertion in the tile and 5.5 ps of hold at the register, less 48.5 ps
-through the input buffer. Alone and at zero transition, the tile gives
-124.4 ps for the same arc, so the view's table follows the transitions at
-the pin differently from the tile's own cells. How much of that is the
-clock's transition and how much the data's was not split.
+At the tile endpoints alone, the view reads at least 1.5 ps less slack than
+flat timing. The comparison fails where a view reads more than 2 ps more
+slack than flat timing at any compared endpoint, which is about three
+times the tables' interpolation, or more than 25 ps less. The pessimism
+bound leaves about 5 ps over the scan outputs' 20 ps, so an arc that reads
+slow by that much more there fails.
 
-The comparison fails if any compared endpoint differs by more than 25 ps
-either way. A derate of 5% counted once more or once less on the longest
-tile arc of a compared path (the scan outputs' clock-to-output arc at SS)
-makes 20 ps. The view also takes the boundary slew and the pin capacitance
-as lumped figures, which are worth a few ps more. An arc that is wrong by
-30 ps or more therefore fails at a pin that is near its clean figure.
-The negative case adds 40 ps to the setup arc of ``scan_in[3]``, the tile
-input with the least setup slack at SS, in a copy of the SS functional
-view, and the comparison must fail at that pin. On this set it failed
-there by -38.0 ps at tile 0 (144.4 against 182.4 ps). With three sessions
-at once, ``make check-handoff`` took 25 minutes, 23 of them for the
-comparison and its negative case.
+The negative case moves one arc in a copy of a view, twice. The setup arc
+of ``scan_in[3]``, the tile input with the least setup slack at SS, gets
+40 ps more in the SS functional view, and the comparison must fail at that
+pin on pessimism. The hold arc of the tile input with the largest hold
+difference at FF is lowered in the FF functional view until that
+difference is 2.5 ps, from the figure of the comparison just run, and the
+comparison must fail at that pin on optimism. The hold case compares that
+pin at every tile. On the release 1.1 set with the margins, the setup case
+failed at ``scan_in[3]`` of every tile by 44.9 to 45.0 ps, and the hold
+case lowered ``round_x[32]`` by 4.56 ps and failed there at tile 0 by
++2.5 ps and at tile 4 by +5.2 ps. Tile 4's pin, which is not among the
+compared endpoints, therefore reads 0.6 ps more hold slack than flat
+timing by the unbroken view, within the bound.
 
 Paths through the tiles are kept. The scan ports of the tile chains reach
 a tile pin through one buffer, with no spine register, and their arcs come

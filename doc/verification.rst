@@ -246,8 +246,9 @@ model about 20 s.
    ======  ===========================================  =====  ===========================================  =====
 
 ``make check-handoff``, outside ``make ci``, times the hand-off set alone
-against the sign-off record and breaks a copy that must fail (integration
-notes, section 6).
+against the sign-off record, compares the block timed with the tile views
+against flat timing, and breaks copies that must fail (integration notes,
+sections 4 and 6).
 
 6 Surviving mutants
 ===================
