@@ -133,7 +133,9 @@ except where a run paces them.
    ``shift``       short       ``scan_mode`` and ``scan_en`` high for each of the eight
                                ``scan_session`` values with random inputs: ``hreadyout`` high
                                and every other functional output low. Then both resets and the
-                               short case.
+                               short case. Correction beats between the fall of ``scan_mode``
+                               and the resets are not judged, since test mode leaves every
+                               register undefined until then.
                                With ``+shift_session=N`` it holds one session for the power
                                runs (Cumnock-QDEC shift sessions, section 2).
    ==============  ==========  ===============================================================

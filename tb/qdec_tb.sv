@@ -561,24 +561,25 @@ module qdec_tb;
   // Port monitor
   // =========================================================================
 
-  longint       cycle           = 0;
-  longint       last_progress   = 0;
-  longint       release_cycles  = 0;
-  longint       stall_cycles    = 0;
-  bit           count_stalls    = 1'b0;
-  bit           core_checks_on  = 1'b0;
-  bit           ahb_checks_on   = 1'b0;
-  bit           shift_checks_on = 1'b0;
-  int           beat_index      = 0;
-  logic [255:0] message_word    = '0;
-  logic [2:0]   message_patch   = '0;
-  logic         last_syn_valid  = 1'b0;
-  logic         last_syn_ready  = 1'b0;
-  logic [68:0]  last_syn_beat   = '0;
-  logic         last_corr_valid = 1'b0;
-  logic         last_corr_ready = 1'b0;
-  logic [67:0]  last_corr_beat  = '0;
-  logic         last_core_rst_n = 1'b1;
+  longint       cycle            = 0;
+  longint       last_progress    = 0;
+  longint       release_cycles   = 0;
+  longint       stall_cycles     = 0;
+  bit           count_stalls     = 1'b0;
+  bit           core_checks_on   = 1'b0;
+  bit           ahb_checks_on    = 1'b0;
+  bit           shift_checks_on  = 1'b0;
+  bit           stream_undefined = 1'b0;
+  int           beat_index       = 0;
+  logic [255:0] message_word     = '0;
+  logic [2:0]   message_patch    = '0;
+  logic         last_syn_valid   = 1'b0;
+  logic         last_syn_ready   = 1'b0;
+  logic [68:0]  last_syn_beat    = '0;
+  logic         last_corr_valid  = 1'b0;
+  logic         last_corr_ready  = 1'b0;
+  logic [67:0]  last_corr_beat   = '0;
+  logic         last_core_rst_n  = 1'b1;
 
   task automatic progress();
     last_progress = cycle;
@@ -610,7 +611,8 @@ module qdec_tb;
         else fail("syndrome source changed a beat that was not taken");
 
     // Design holds its beat
-    if (last_corr_valid === 1'b1 && !last_corr_ready && core_rst_n === 1'b1 && last_core_rst_n === 1'b1)
+    if (last_corr_valid === 1'b1 && !last_corr_ready && core_rst_n === 1'b1 && last_core_rst_n === 1'b1 &&
+        !stream_undefined)
       assert (corr_valid === 1'b1 && {corr_patch, corr_last, corr_data} === last_corr_beat)
         else fail("correction beat changed or was withdrawn while corr_ready was low");
 
@@ -620,8 +622,10 @@ module qdec_tb;
     if (syn_valid && syn_ready === 1'b1)
       progress();
 
-    // Correction beats
-    if (core_rst_n !== 1'b1) begin
+    // Correction beats. Test mode leaves every register undefined until both
+    // resets have been applied (interface, section 7), so beats sent between
+    // the fall of scan_mode and the reset are not judged.
+    if (core_rst_n !== 1'b1 || stream_undefined) begin
       beat_index = 0;
     end else if (corr_valid === 1'b1 && corr_ready) begin
       progress();
@@ -1263,10 +1267,11 @@ module qdec_tb;
     ahb_acquire();
     @(posedge core_clk);
     #(core_period * phase);
-    start        = $realtime;
-    core_rst_n   = 1'b0;
-    hresetn      = 1'b0;
-    driver_abort = 1'b1;
+    start            = $realtime;
+    core_rst_n       = 1'b0;
+    hresetn          = 1'b0;
+    stream_undefined = 1'b0;
+    driver_abort     = 1'b1;
     fork
       begin
         #(core_period * 4.0);
@@ -2090,7 +2095,8 @@ module qdec_tb;
     sessions = (held_session < 0) ? 8 : 1;
     cycles   = (held_session < 0) ? 16 : fill_cycles + window_cycles;
 
-    scan_mode = 1'b1;
+    scan_mode        = 1'b1;
+    stream_undefined = 1'b1;
     wait_ns(20.0);
     scan_en = 1'b1;
     shift_checks_on = 1'b1;
