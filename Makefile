@@ -266,7 +266,13 @@ TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_geometry.tcl flow/scripts/top_outline.
                          flow/scripts/top_pdn.tcl
 TOP_PLACE_SCRIPTS     := flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl \
                          flow/scripts/save_picture.tcl flow/scripts/layer_rc.tcl tools/top_place.tcl
-TILE_VIEW_FILES       := $(TILE_VIEWS)/qdec_tile.lef $(TILE_VIEWS)/qdec_tile_ss.lib
+# The top's synthesis and layout time the tile by its characterized views.
+# The boundary margins are set on the routed top's boundary nets, so a top
+# laid out against them moves those nets and needs other margins (run 29).
+# Sign-off, the hand-off set and the block's views take the margined ones.
+TOP_TILE_SS           := $(TILE_CHARACTERIZED)/qdec_tile_ss.lib
+TOP_TILE_FF           := $(TILE_CHARACTERIZED)/qdec_tile_ff.lib
+TILE_VIEW_FILES       := $(TILE_VIEWS)/qdec_tile.lef $(TOP_TILE_SS)
 
 .PHONY: synth-top floorplan-top place-top
 
@@ -276,11 +282,11 @@ place-top: $(TOP_PLACED)
 
 # The tile is a black box here, timed by its own slow view
 $(TOP_STAMPS)/synth.sum: $(TILE_VIEWS)/qdec_tile.lef FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/qdec_tile_ss.lib, \
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_SS), \
 	  $(SYNTH_DONT_USE) $(SLOW_LIBS))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
-	$(call synthesize,qdec_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(TILE_VIEWS)/qdec_tile_ss.lib,qdec_tile)
+	$(call synthesize,qdec_top,$(TOP_RTL),$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(TOP_TILE_SS),qdec_tile)
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_NETLIST) FORCE
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) \
@@ -299,7 +305,7 @@ $(TOP_STAMPS)/place.sum: $(TOP_RESULTS)/2_floorplan.odb FORCE
 $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb &: $(TOP_STAMPS)/place.sum
 	$(TOP_FLOW) do-place
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$(TOP_PLACED) \
-	LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS='$(SLOW_LIBS) $(TILE_VIEWS)/qdec_tile_ss.lib' \
+	LAYOUT_SDC=$(TOP_SDC) LAYOUT_LIBS='$(SLOW_LIBS) $(TOP_TILE_SS)' \
 	LAYOUT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	LAYOUT_REPORT=$(TOP_BUILD)/place_timing.txt LAYOUT_LAYERS=M2-M7 \
 	LAYOUT_CONGESTION=$(TOP_BUILD)/place_congestion.txt \
@@ -315,8 +321,8 @@ TOP_LOGS    := $(TOP_BUILD)/logs/asap7/qdec_top/base
 TOP_FINAL   := $(TOP_BUILD)/final
 
 # Both corners from the clock tree on, the tile by its view of each
-TOP_SLOW_BLOCKS := $(TILE_VIEWS)/qdec_tile_ss.lib
-TOP_FAST_BLOCKS := $(TILE_VIEWS)/qdec_tile_ff.lib
+TOP_SLOW_BLOCKS := $(TOP_TILE_SS)
+TOP_FAST_BLOCKS := $(TOP_TILE_FF)
 TOP_LATE_FLOW   := $(TOP_FLOW) CORNERS='slow fast' \
                    SLOW_LIB_FILES='$(SLOW_LIBS) $(TOP_SLOW_BLOCKS)' FAST_LIB_FILES='$(FAST_LIBS) $(TOP_FAST_BLOCKS)'
 

@@ -27,9 +27,10 @@ export FLOW_SCAN_FREE                = 1
 export ASAP7_USE_VT                  = LVT RVT
 export CORNER                        = WC
 
-# The tile as a hard macro, from the views that the tile flow writes
+# The tile as a hard macro, from the views that the tile flow writes, as
+# characterized, without the boundary margins of the hand-off views
 export ADDITIONAL_LEFS               = $(TILE_VIEWS)/qdec_tile.lef
-export ADDITIONAL_LIBS               = $(TILE_VIEWS)/qdec_tile_ss.lib
+export ADDITIONAL_LIBS               = $(TILE_VIEWS)/characterized/qdec_tile_ss.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
