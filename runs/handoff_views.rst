@@ -75,7 +75,31 @@ tile endpoint reads at least 1.5 ps less slack by the view. The block's
 worst setup and hold slack are unchanged (45.1 and 4.8 ps), so the top's
 sign-off sees no new miss.
 
-5 Not checked
+5 A top laid out against the margins
+====================================
+
+The first record run after the change (commit b3c18cd) laid the top out
+with the margined tile views in its synthesis and layout, since both read
+the tile's SS view and the flow's later stages its FF view. The top came
+out as a new layout (run 29: 15,070 cells against 14,983, setup +31.7 ps
+against +35.7 ps at the flow's final report). ``make check-handoff`` on it
+failed the comparison at SS in both modes:
+
+.. code-block:: text
+
+   func ss  setup  pessimism -44.1  u_tile6/round_x[55] into (398.4 against 442.5)
+   FAIL func ss setup: u_tile6/round_x[55] reads 44.1 ps less slack by the view, more than 25.0 ps
+   func ss  hold   optimism   +4.0  u_staging.slot_x[233]$_DFF_P_/D out_of (65.3 against 61.3)
+   FAIL func ss hold: u_staging.slot_x[233]$_DFF_P_/D reads +4.0 ps more slack by the view, more than 2.0 ps
+
+The margins are set on the boundary nets of one routed top, and a top laid
+out against them places and buffers those nets differently. Raising the
+margins would have moved the top again. The top's synthesis and layout
+now read the characterized views (commit 4ecf5a7), which rebuilt the
+layout of run 27 byte for byte (run 30), and sign-off, the hand-off set
+and the block's views keep the margined ones.
+
+6 Not checked
 =============
 
 The margins are set from the endpoints that the comparison picks, the 50

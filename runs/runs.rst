@@ -49,3 +49,6 @@ in the last column.
    25, 422095d, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", closure.rst
    26, 9d0a48d, tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69.1%)", final_signoff.rst
    27, 9d0a48d, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", final_signoff.rst
+   28, b3c18cd, tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69.1%)", final_signoff.rst
+   29, b3c18cd, top, routed, +31.7, 0, +4.9, 0, 0, "48,485 (83% with tiles)", final_signoff.rst
+   30, 4ecf5a7, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", final_signoff.rst
