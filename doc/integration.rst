@@ -37,12 +37,12 @@ listed below.
    ``qdec_tile.lef``            Tile abstract, as the block uses it         flow/scripts/tile_lef.tcl
    ``qdec_tile.v``              Routed tile netlist                         Layout flow, final netlist
    ``qdec_tile.spef``           Tile parasitics                             Layout flow, extraction
-   ``qdec_tile_ss.lib``         Tile timing view, func, SS                  flow/scripts/block_views.tcl
-   ``qdec_tile_tt.lib``         Tile timing view, func, TT                  flow/scripts/block_views.tcl
-   ``qdec_tile_ff.lib``         Tile timing view, func, FF                  flow/scripts/block_views.tcl
-   ``qdec_tile_shift_ss.lib``   Tile timing view, shift, SS                 flow/scripts/block_views.tcl
-   ``qdec_tile_shift_tt.lib``   Tile timing view, shift, TT                 flow/scripts/block_views.tcl
-   ``qdec_tile_shift_ff.lib``   Tile timing view, shift, FF                 flow/scripts/block_views.tcl
+   ``qdec_tile_ss.lib``         Tile timing view, func, SS                  block_views.tcl, then view_margins.py
+   ``qdec_tile_tt.lib``         Tile timing view, func, TT                  block_views.tcl, then view_margins.py
+   ``qdec_tile_ff.lib``         Tile timing view, func, FF                  block_views.tcl, then view_margins.py
+   ``qdec_tile_shift_ss.lib``   Tile timing view, shift, SS                 block_views.tcl, then view_margins.py
+   ``qdec_tile_shift_tt.lib``   Tile timing view, shift, TT                 block_views.tcl, then view_margins.py
+   ``qdec_tile_shift_ff.lib``   Tile timing view, shift, FF                 block_views.tcl, then view_margins.py
    ``qdec_tile_func.sdc``       Tile constraints, functional mode           flow/scripts/handoff_sdc.tcl
    ``qdec_tile_shift.sdc``      Tile constraints, scan shift mode           flow/scripts/handoff_sdc.tcl
    ``qdec_clock_arrival.csv``   Reference pins of the port delays, with     flow/scripts/handoff_sdc.tcl
@@ -60,9 +60,9 @@ layout as well. The tile's own files serve a flat timing or verification
 run of the block.
 
 Unless stated otherwise, figures in this document were measured on the
-layouts of run 20 (tile) and run 25 (block) of the run table, and on the
-hand-off set that ``make check-handoff`` built from them at commit
-9d0a48d.
+layouts of runs 28 and 30 of the run table, byte-identical to runs 20 and
+25 (and 26 and 27), and on the hand-off set that ``make check-handoff``
+built from them at commit 4ecf5a7 (the release 1.2 set).
 
 2 Outline and pins
 ==================
@@ -257,6 +257,14 @@ largest on the long spine nets to the scan outputs, where the late clock
 at the tile pin, the clock-to-output arc and the spine buffer's slower
 input transition add 4.2, 10.2 and 5.7 ps at ``scan_out[2]``.
 
+The margins hold for the boundary nets of the routed block that they were
+set on. The block's own synthesis and layout therefore time the tiles by
+the characterized views, and only sign-off, the hand-off set and the
+block's views take the margined ones. A block laid out against the
+margined views moved its boundary nets (run 29), and on that layout the
+comparison failed at SS, with 44.1 ps of setup pessimism at ``round_x[55]``
+of tile 6 and 4.0 ps of hold optimism after a tile output.
+
 ``make check-handoff`` repeats the comparison inside the block on the
 layouts of the clean-checkout sign-off, at SS and FF in both modes.
 scripts/compare_flat.py times the block's routed netlist and SPEF once
@@ -269,8 +277,7 @@ worst tile input pins and the 50 worst endpoints reached from a tile
 output, for setup and for hold. A tile input pin is matched with the worst
 flat path through that pin into the tile. The block's worst slacks are on
 spine paths and agree exactly, so the tile endpoints are what tests the
-views. The results on the release 1.1 set, with the margins, are listed
-below. Each difference is the view-based slack less the flat slack, so
+views. The results on the release 1.2 set are listed below. Each difference is the view-based slack less the flat slack, so
 that a positive one is optimistic.
 
 .. table:: Tile views against flat timing
@@ -299,12 +306,13 @@ pin on pessimism. The hold arc of the tile input with the largest hold
 difference at FF is lowered in the FF functional view until that
 difference is 2.5 ps, from the figure of the comparison just run, and the
 comparison must fail at that pin on optimism. The hold case compares that
-pin at every tile. On the release 1.1 set with the margins, the setup case
-failed at ``scan_in[3]`` of every tile by 44.9 to 45.0 ps, and the hold
-case lowered ``round_x[32]`` by 4.56 ps and failed there at tile 0 by
-+2.5 ps and at tile 4 by +5.2 ps. Tile 4's pin, which is not among the
-compared endpoints, therefore reads 0.6 ps more hold slack than flat
-timing by the unbroken view, within the bound.
+pin at every tile. On the release 1.2 set, the setup case failed at
+``scan_in[3]`` of every tile by 44.8 to 45.0 ps, and the hold case lowered
+``round_x[32]`` by 4.56 ps and failed there at tile 0 by +2.5 ps and at
+the other seven tiles by +5.1 to +5.2 ps. Those seven pins, which are not
+among the compared endpoints, therefore read 0.5 to 0.6 ps more hold slack
+than flat timing by the unbroken view, within the bound. With three
+sessions at once, ``make check-handoff`` took 36 minutes.
 
 Paths through the tiles are kept. The scan ports of the tile chains reach
 a tile pin through one buffer, with no spine register, and their arcs come
@@ -336,8 +344,8 @@ The clock budgets of the Cumnock-QDEC specification (section 7) allow
 650 ps from the block's ``core_clk`` pin to any register, with 120 ps of
 skew.
 The spine's registers see ``core_clk`` 374.0 ps after its pin on average
-at SS, and ``hclk`` 183.5 ps after (``qdec_clock_arrival.csv`` of the set
-built at commit 9d0a48d). Port budgets
+at SS, and ``hclk`` 183.5 ps after (``qdec_clock_arrival.csv`` of the
+release 1.2 set). Port budgets
 count from that mean arrival (Cumnock-QDEC interface, section 2), so the
 chip's registers on the far side of a port are expected at the same clock
 arrival. Minimum delays at every port are 0, so those registers must not
@@ -347,8 +355,8 @@ and wire.
 In the hand-off SDC files each port delay names, with ``-reference_pin``,
 the register clock pin that the sign-off constraints pick near the mean
 arrival at SS. A timing tool then takes the arrival at that pin at every
-corner, from the routed netlist and its SPEF. The pins of the set built
-at commit 9d0a48d are listed below. ``qdec_clock_arrival.csv`` in each set
+corner, from the routed netlist and its SPEF. The pins of the release 1.2
+set are listed below. ``qdec_clock_arrival.csv`` in each set
 gives its own.
 
 .. table:: Reference pins of the port delays at SS
@@ -417,9 +425,9 @@ delay of ``corr_ready`` removed, 60 ps more setup uncertainty), and each
 fault must be reported.
 
 ``make check-handoff`` then compares the tile views with flat timing and
-runs that comparison's negative case (section 4).
+runs that comparison's negative cases (section 4).
 
-The set built at commit 9d0a48d from the layouts of runs 20 and 25 passed,
+The release 1.2 set passed,
 with the slacks below against the sign-off record (2% of 833.333 ps is
 16.7 ps), and the negative case reported all three faults.
 

@@ -332,3 +332,78 @@ Release 1.1 is thus made with the listed item open: the only check that
 fails is the tile's mutant check, whose shortfall is mutant 25, which the
 command sets aside only where its own proof ends within its CPU limit,
 and which ``make mutant-proof`` proves harmless while ``scan_en`` is low.
+
+9 Release 1.2
+=============
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` ran on a fresh clone of
+commit b3c18cd with an empty build folder, in 106 minutes. Beside it ran
+up to three single-threaded timing sessions of the view comparison and,
+in its last 20 minutes, a gate simulation and a mutant check of the
+corrected testbench. The
+tile's DEF, routed and synthesized netlists equal those of runs 20 and 26
+(run 28). The top's synthesis and layout read the tile's views with the
+new boundary margins, and the top came out as a new layout (run 29).
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN qdec_tile (not signed off): 26 passed; open: mutants
+   FAIL  gatesim      23 of 24 items passed, 1388 s
+           fail final/test=shift: fails from ones: BENCH FAIL 1 errors, after:
+           ERROR at 1389.583 ns: patch 7 beat 0 has corr_last 1
+   SIGNOFF FAIL qdec_top (not signed off): 27 passed; failed: gatesim; open: levels
+   CLOCKS PASS
+
+The failing run shifts random data through the chains for 16 cycles a
+session, lowers ``scan_mode`` and then applies both resets. Run 29's chain
+order left the output serializer in a sending state, which sent a beat
+with ``corr_last`` set in the core cycles between the fall of
+``scan_mode`` and the reset. The interface (section 7) leaves every
+register undefined in that window, and the testbench's stream monitor
+judged it all the same. The monitor now leaves beats in that window
+unjudged (commit 166297f). With that testbench, ``signoff run
+signoff/qdec_top.toml --only gatesim`` passed all 24 runs on the run 29
+netlists, and the tile's mutant check alone gave every mutant the same
+verdict and catching run as before.
+
+``make check-handoff`` on run 29 then failed the comparison with flat
+timing at SS in both modes: 44.1 ps of setup pessimism at ``round_x[55]``
+of tile 6 and 4.0 ps of hold optimism after a tile output
+(runs/handoff_views.rst, section 5). The margins were set on the boundary
+nets of the run 27 layout, so the top's synthesis and layout were set back
+to the characterized views (commit 4ecf5a7), and runs/signoff.csv took
+the top figures of release 1.1 again. On the same build, the top then
+rebuilt byte for byte as run 27 (run 30). The shift power runs
+(scripts/shift_power.sh) were made once on run 29 (block peak 35.909 mW
+and 0.850%, session 0 15.205 mW and 0.254%), and those figures were not
+used, since that layout is not released.
+
+On the same build at commit 4ecf5a7, ``make signoff SIGNOFF_ARGS="--release
+-j 6"`` rebuilt the top's synthesis and layout, byte for byte those of run
+27 (run 30), and ran the release bars at both levels with the own checks,
+in 98 minutes. ``make check-handoff`` ran beside it (36 minutes) and
+passed, with the views against flat timing as in the integration notes
+(section 4) and every negative case failing as it must. The release bars
+fail an open item, so the tile failed on the listed mutant item alone,
+with survivors 1, 5, 6, 21 and 25, and the top on levels alone. The
+record check matched every recorded figure at both levels.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent) [open: tool: the command sets mutant 25 aside only ...]
+   PASS  record       23 of 23 items passed
+   SIGNOFF FAIL qdec_tile (not signed off): 27 passed; failed: mutants;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 1517 s
+   PASS  mutants      3 of 3 items passed, 2142 s
+   FAIL  levels       0 of 1 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF FAIL qdec_top (not signed off): 29 passed; failed: levels;
+     not applicable: frozen, antenna, rebuilt, faults
+   VIEW AGAINST FLAT PASS
+   NEGATIVE CASE PASS: both moved arcs failed the comparison (16 faults)
+

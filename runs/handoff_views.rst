@@ -106,8 +106,8 @@ The margins are set from the endpoints that the comparison picks, the 50
 worst tile inputs and the 50 worst endpoints after the tile outputs, so a
 tile pin outside them is covered only by the margin's form (the hold margin
 grows with the pin's wire). The negative case compares one more pin at
-every tile, and tile 4's ``round_x[32]``, outside the compared set, read
-0.6 ps more hold slack than flat timing at FF with the margins, within the
-2 ps bound. TT views are not compared. Hold at the scan
+every tile, and ``round_x[32]`` of tiles 1 to 7, outside the compared set,
+read 0.5 to 0.6 ps more hold slack than flat timing at FF with the
+margins, within the 2 ps bound. TT views are not compared. Hold at the scan
 outputs, whose spine nets are the longest, is not among the compared
 endpoints, and its slack is several hundred ps.
