@@ -197,20 +197,21 @@ maximum, and are cleared by a core reset or by ``CLEAR``.
 
 .. table:: Register map
 
-   ======  ================  ======  ===========  ===============================================
-   Offset  Name              Access  Reset        Content
-   ======  ================  ======  ===========  ===============================================
-   0x000   ``ID``            RO      0x5144_4543  Block identifier ("QDEC")
-   0x004   ``CTRL``          RW      0x0000_00FF  [7:0] PATCH_ENABLE, one bit a patch
-   0x008   ``FLUSH``         W1S     0x0000_0000  [7:0] write 1 to flush a patch; reads pending bits
-   0x00C   ``CLEAR``         WO      \-           [0] write 1 to clear the counters; reads 0
-   0x010   ``STATUS``        RO      \-           [7:0] FLUSH_BUSY, [8] CONFIG_LOADED, [9] CORE_READY, [23:16] TILE_BUSY
-   0x014   ``DECODE_MAX``    RO      0            [11:0] longest decode phase in core cycles, saturating
-   0x018   ``ROUNDS_IN``     RO      0            Rounds taken for enabled patches
-   0x01C   ``MESSAGES_OUT``  RO      0            Messages sent
-   0x020   ``MALFORMED``     RO      0            Beats dropped as malformed
-   0x024   ``DROPPED``       RO      0            Rounds dropped for a disabled patch
-   ======  ================  ======  ===========  ===============================================
+   ======  ==================  ======  ===========  ===============================================
+   Offset  Name                Access  Reset        Content
+   ======  ==================  ======  ===========  ===============================================
+   0x000   ``ID``              RO      0x5144_4543  Block identifier ("QDEC")
+   0x004   ``CTRL``            RW      0x0000_00FF  [7:0] PATCH_ENABLE, one bit a patch
+   0x008   ``FLUSH``           W1S     0x0000_0000  [7:0] write 1 to flush a patch; reads pending bits
+   0x00C   ``CLEAR``           WO      \-           [0] write 1 to clear the counters; reads 0
+   0x010   ``STATUS``          RO      \-           [7:0] FLUSH_BUSY, [8] CONFIG_LOADED, [9] CORE_READY, [23:16] TILE_BUSY
+   0x014   ``DECODE_MAX``      RO      0            [11:0] longest decode phase in core cycles, saturating
+   0x018   ``ROUNDS_IN``       RO      0            Rounds taken for enabled patches
+   0x01C   ``MESSAGES_OUT``    RO      0            Messages sent
+   0x020   ``MALFORMED``       RO      0            Beats dropped as malformed
+   0x024   ``DROPPED``         RO      0            Rounds dropped for a disabled patch
+   0x028   ``INTAKE_STALLS``   RO      0            ``core_clk`` cycles with ``syn_valid`` high and ``syn_ready`` low
+   ======  ==================  ======  ===========  ===============================================
 
 ``FLUSH`` bit p reads 1 from the write until patch p has committed every
 round it took before the flush. ``STATUS.FLUSH_BUSY`` is the same bit as
@@ -220,6 +221,14 @@ seen by the core. ``STATUS.CONFIG_LOADED`` is 1 when the core copy of
 its configuration, and falls within a few ``hclk`` cycles of a core reset.
 ``STATUS.TILE_BUSY`` bit p is 1 while tile p decodes or flushes, or
 while its commit waits in the tile or in its staging slot.
+
+``INTAKE_STALLS`` counts the ``core_clk`` cycles in which ``syn_valid`` is
+high and ``syn_ready`` is low. After a core reset it counts from the first
+cycle in which ``syn_ready`` was high, so the wait for the first
+configuration is never counted. A stall cycle at the port reaches the
+counter three cycles later, and the counter joins the same snapshot as the
+other counters. The register was added in release 1.3 by a functional ECO
+on the routed top level. In release 1.2 the offset is unmapped and reads 0.
 
 5.3 Transfers between the clocks
 --------------------------------

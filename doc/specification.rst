@@ -262,6 +262,42 @@ slot still holds a message that is not fully sent. Back-pressure on the
 correction stream therefore reaches ``syn_ready`` after about two rounds,
 and nothing is merged or lost.
 
+4.4 Intake stall counter
+------------------------
+
+``INTAKE_STALLS`` (interface, section 5.2) was added in release 1.3 by a
+functional ECO on the routed top level of release 1.2, and the tile did not
+change. The intake registers a stall flag, ``syn_valid`` high while its own
+ready register is low, so the flag's flop is the only new load behind the
+``syn_valid`` port buffer and the port's budget stays as it was. The flag
+counts only once an intake bit is set, which the core reset clears and
+which is set after the first cycle with ``syn_ready`` high. The cycles in
+which the port waits for its first configuration are never counted.
+
+The flag then passes the intake's head and mid registers, as the round,
+drop and malformed events do, so that no path crosses more than a tile
+pitch of spine in a cycle, and feeds a fourth ``qdec_event_counter`` beside
+the other counters. The count joins the core snapshot in ``qdec_reg_cdc``,
+loaded by the same ``snapshot_load``, and its AHB copy
+``status_intake_stalls`` sits in ``qdec_ahb_regs``, where ``hresetn`` clears
+it with the other copies. The read term for offset 0x028 is ORed into each
+read data bit ahead of the port buffer. The offset read 0 in release 1.2,
+so no term of the old read path changes. The change adds 100 flops, all of
+them scan flops, and about 330 other cells.
+
+.. table:: Registers of the stall counter
+
+   ====================================  ============  ========================
+   Register                              Clock         Cleared by
+   ====================================  ============  ========================
+   ``u_intake.stall_armed``              ``core_clk``  core reset (head column)
+   ``u_intake.stall_event_head``         ``core_clk``  \-
+   ``u_intake.stall_event_mid``          ``core_clk``  \-
+   ``u_intake.u_stall_counter``          ``core_clk``  core reset, ``CLEAR``
+   ``u_reg_cdc.snapshot_intake_stalls``  ``core_clk``  \-
+   ``u_ahb_regs.status_intake_stalls``   ``hclk``      ``hresetn``
+   ====================================  ============  ========================
+
 5 Clocks, resets and modes
 ==========================
 

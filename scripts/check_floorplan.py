@@ -18,6 +18,9 @@ CHANNEL_MAX_UM       = 12.0
 SPINE_RANGE_UM       = (20.0, 25.0)
 CHAIN_SPREAD_MAX     = 0.02
 
+# A routed hop runs through up to ten hold buffers and an inverter pair
+CHAIN_BUFFER_DEPTH   = 16
+
 TOP_LAYER = {"qdec_tile": 6, "qdec_top": 7}
 
 AHB_PORTS = ("hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot",
@@ -181,7 +184,7 @@ def scan_sinks(design, pin_net, net, depth=0):
             outs.append((instance, pin))
         elif pin == "SI" or (master == "qdec_tile" and pin.startswith("scan_in")):
             sinks.append((instance, pin))
-        elif pin == "A" and depth < 8 and re.match(r"(BUF|INV|HB)", master):
+        elif pin == "A" and depth < CHAIN_BUFFER_DEPTH and re.match(r"(BUF|INV|HB)", master):
             more_sinks, more_outs = scan_sinks(design, pin_net, pin_net.get((instance, "Y")), depth + 1)
             sinks += more_sinks
             outs += more_outs
