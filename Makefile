@@ -376,109 +376,6 @@ $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.def $(TOP_FINAL)/qdec_top.v &: $
 	$(call picture,$(TOP_FINAL)/qdec_top.def,$(TOP_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
 
 # ----------------------------------------------------------------------------
-# Top: views and the hand-off set
-# ----------------------------------------------------------------------------
-
-TOP_VIEWS     := $(TOP_BUILD)/views
-HANDOFF_DIR   := build/handoff
-HANDOFF_STAMP := $(HANDOFF_DIR).sum
-
-.PHONY: views-top handoff
-
-views-top: $(TOP_VIEWS)/qdec_top.lef
-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
-
-# Stand-alone constraints of each mode, then abstract and timing views of the
-# routed top, a session a corner and mode, with the tiles timed by their own
-# view of the same corner and mode
-TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_top,$(mode)))
-TOP_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-                   $(TOP_VIEWS)/$(call view_file,qdec_top,$(mode),$(corner))))
-
-$(TOP_STAMPS)/views.sum: $(TOP_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
-	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
-	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
-
-$(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
-	@mkdir -p $(TOP_VIEWS)
-	$(foreach mode,$(VIEW_MODES), \
-	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(TOP_VIEWS)) &&)) true
-	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
-	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
-
-# Files for chip integration. The extracted parasitics are renamed after
-# their level; everything else keeps its name. The table of clock arrivals
-# gathers the pins that the constraints count from.
-HANDOFF_COPIES   := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
-                    $(TILE_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode).sdc) \
-                    $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.v $(TOP_VIEWS)/qdec_top.lef \
-                    $(TOP_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode).sdc)
-HANDOFF_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode)_arrival.csv) \
-                    $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode)_arrival.csv)
-HANDOFF_TABLE    := qdec_clock_arrival.csv
-HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(HANDOFF_TABLE)
-
-# Each set is timed alone in OpenSTA, level, mode and corner a session, and
-# held to the sign-off record; --negative breaks a copy that must fail
-HANDOFF_CHECK := build/handoff_check
-CHECK_JOBS    ?= 3
-check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv \
-                 --work $(HANDOFF_CHECK) --jobs $(CHECK_JOBS) \
-                 --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
-
-# The block timed with the tile views against flat timing of the set's own
-# netlists and parasitics, at SS and FF in both modes; --negative moves one
-# setup and one hold arc of view copies, and each must fail
-compare_flat   = python3 scripts/compare_flat.py --set $(HANDOFF_DIR) --work $(HANDOFF_CHECK)/flat \
-                 --jobs $(CHECK_JOBS) --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
-
-$(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
-                  $(TOP_FINAL)/qdec_top.gds $(TOP_VIEWS)/qdec_top.lef FORCE
-	$(call stamp,$(HANDOFF_COPIES) $(HANDOFF_ARRIVALS) $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef \
-	  scripts/check_handoff.py runs/signoff.csv,$(HANDOFF_NAMES))
-
-# The manifest is written only once the set passes its check
-$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_tile.spef
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
-	awk 'FNR > 1 || NR == 1' $(HANDOFF_ARRIVALS) > $(HANDOFF_DIR)/$(HANDOFF_TABLE)
-	$(call check_handoff)
-	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
-
-# Figures that the integration notes (section 4) quote: the tile's SS view
-# tables against the tile timed alone at three inputs, and full paths of the
-# largest view-against-flat differences in both sessions
-VIEW_TABLE_PINS    := round_z[48] round_z[33] scan_in[1]
-BOUNDARY_ENDPOINTS := scan_out[2] u_tile0/round_z[48] u_tile5/scan_in[1]
-
-.PHONY: view-tables boundary-paths
-
-view-tables: $(HANDOFF_DIR)/MANIFEST.sha256
-	@mkdir -p $(HANDOFF_CHECK)
-	python3 scripts/view_tables.py --view $(TILE_CHARACTERIZED)/qdec_tile_ss.lib \
-	  --netlist $(HANDOFF_DIR)/qdec_tile.v --spef $(HANDOFF_DIR)/qdec_tile.spef \
-	  --sdc $(TILE_VIEWS)/qdec_tile_func_views.sdc --libs $(SLOW_LIBS) \
-	  --pins $(foreach pin,$(VIEW_TABLE_PINS),'$(pin)') --log $(HANDOFF_CHECK)/view_tables.log
-
-boundary-paths: $(HANDOFF_DIR)/MANIFEST.sha256
-	$(call compare_flat,--pair ss func --paths $(foreach end,$(BOUNDARY_ENDPOINTS),'$(end)'))
-
-.PHONY: check-handoff
-
-check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
-	cd $(HANDOFF_DIR) && sha256sum --quiet -c $(<F)
-	$(call check_handoff)
-	$(call check_handoff,--negative)
-	$(call compare_flat)
-	$(call compare_flat,--negative)
-
-# ----------------------------------------------------------------------------
 # ECO: patched sources and their synthesis
 # ----------------------------------------------------------------------------
 
@@ -617,28 +514,130 @@ $(ECO_FINAL)/qdec_top.gds $(ECO_FINAL)/qdec_top.def $(ECO_FINAL)/qdec_top.v &: $
 	$(call picture,$(ECO_FINAL)/qdec_top.def,$(ECO_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
 
 # ----------------------------------------------------------------------------
-# ECO: own checks of the layout
+# Top: views and the hand-off set
 # ----------------------------------------------------------------------------
 
-# The floorplan and scan check on the ECO's DEF, flat timing and the clock
-# targets with the tiles' routed netlists, at SS and FF in both modes. The
-# scan shift and four-state reset checks stand in tools/dft.mk.
-ECO_CLOCKS_BUILD   := $(ECO_BUILD)/clocks
-ECO_FLAT_SUMMARIES := $(subst $(CLOCKS_BUILD),$(ECO_CLOCKS_BUILD),$(FLAT_SUMMARIES))
+TOP_VIEWS     := $(TOP_BUILD)/views
+HANDOFF_DIR   := build/handoff
+HANDOFF_STAMP := $(HANDOFF_DIR).sum
 
-.PHONY: check-floorplan-eco check-clocks-eco check-eco
+.PHONY: views-top handoff
 
-$(ECO_CLOCKS_BUILD)/flat_%.txt: $(FLAT_INPUTS) $(ECO_FINAL)/qdec_top.gds
-	$(call flat_session,$(ECO_FINAL)/qdec_top.v,$(ECO_RESULTS)/6_final.spef)
+views-top: $(TOP_VIEWS)/qdec_top.lef
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 
-check-floorplan-eco: $(ECO_FINAL)/qdec_top.def
-	python3 scripts/check_floorplan.py --level qdec_top --def $(ECO_FINAL)/qdec_top.def --lef $(LEVEL_LEFS) $(TILE_VIEWS)/qdec_tile.lef
+# Stand-alone constraints of each mode, then abstract and timing views of the
+# routed top, a session a corner and mode, with the tiles timed by their own
+# view of the same corner and mode
+TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_top,$(mode)))
+TOP_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                   $(TOP_VIEWS)/$(call view_file,qdec_top,$(mode),$(corner))))
 
-check-clocks-eco: $(ECO_FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
-	python3 scripts/check_clocks.py --flat $(ECO_CLOCKS_BUILD) --pending signoff/pending \
-	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(ECO_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
+$(TOP_STAMPS)/views.sum: $(TOP_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
+	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
-check-eco: check-floorplan-eco check-clocks-eco check-scan-eco check-reset-eco equiv-eco
+$(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
+	@mkdir -p $(TOP_VIEWS)
+	$(foreach mode,$(VIEW_MODES), \
+	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(TOP_VIEWS)) &&)) true
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
+
+# ECO: views of the top after the ECO, as for the released top
+ECO_VIEWS     := $(ECO_BUILD)/views
+ECO_VIEW_LIBS := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_LIBS))
+
+.PHONY: views-eco
+
+views-eco: $(ECO_VIEWS)/qdec_top.lef
+
+$(ECO_STAMPS)/views.sum: $(ECO_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
+	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
+
+$(ECO_VIEWS)/qdec_top.lef: $(ECO_STAMPS)/views.sum
+	@mkdir -p $(ECO_VIEWS)
+	$(foreach mode,$(VIEW_MODES), \
+	$(call handoff_sdc,ECO,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call block_view,ECO,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(ECO_VIEWS)) &&)) true
+	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(ECO_VIEWS)/lef.log 2>&1
+
+# Files for chip integration, with the top after the ECO. The extracted
+# parasitics are renamed after their level; everything else keeps its name.
+# The table of clock arrivals gathers the pins that the constraints count
+# from.
+HANDOFF_COPIES   := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
+                    $(TILE_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode).sdc) \
+                    $(ECO_FINAL)/qdec_top.gds $(ECO_FINAL)/qdec_top.v $(ECO_VIEWS)/qdec_top.lef \
+                    $(ECO_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/qdec_top_$(mode).sdc)
+HANDOFF_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode)_arrival.csv) \
+                    $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/qdec_top_$(mode)_arrival.csv)
+HANDOFF_TABLE    := qdec_clock_arrival.csv
+HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(HANDOFF_TABLE)
+
+# Each set is timed alone in OpenSTA, level, mode and corner a session, and
+# held to the sign-off record; --negative breaks a copy that must fail
+HANDOFF_CHECK := build/handoff_check
+CHECK_JOBS    ?= 3
+check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv --top-record qdec_top_eco \
+                 --work $(HANDOFF_CHECK) --jobs $(CHECK_JOBS) \
+                 --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
+
+# The block timed with the tile views against flat timing of the set's own
+# netlists and parasitics, at SS and FF in both modes; --negative moves one
+# setup and one hold arc of view copies, and each must fail
+compare_flat   = python3 scripts/compare_flat.py --set $(HANDOFF_DIR) --work $(HANDOFF_CHECK)/flat \
+                 --jobs $(CHECK_JOBS) --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
+
+$(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
+                  $(ECO_FINAL)/qdec_top.gds $(ECO_VIEWS)/qdec_top.lef FORCE
+	$(call stamp,$(HANDOFF_COPIES) $(HANDOFF_ARRIVALS) $(TILE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.spef \
+	  scripts/check_handoff.py runs/signoff.csv,$(HANDOFF_NAMES))
+
+# The manifest is written only once the set passes its check
+$(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_tile.spef
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
+	awk 'FNR > 1 || NR == 1' $(HANDOFF_ARRIVALS) > $(HANDOFF_DIR)/$(HANDOFF_TABLE)
+	$(call check_handoff)
+	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
+
+# Figures that the integration notes (section 4) quote: the tile's SS view
+# tables against the tile timed alone at three inputs, and full paths of the
+# largest view-against-flat differences in both sessions
+VIEW_TABLE_PINS    := round_z[48] round_z[33] scan_in[1]
+BOUNDARY_ENDPOINTS := scan_out[2] u_tile0/round_z[48] u_tile5/scan_in[1]
+
+.PHONY: view-tables boundary-paths
+
+view-tables: $(HANDOFF_DIR)/MANIFEST.sha256
+	@mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/view_tables.py --view $(TILE_CHARACTERIZED)/qdec_tile_ss.lib \
+	  --netlist $(HANDOFF_DIR)/qdec_tile.v --spef $(HANDOFF_DIR)/qdec_tile.spef \
+	  --sdc $(TILE_VIEWS)/qdec_tile_func_views.sdc --libs $(SLOW_LIBS) \
+	  --pins $(foreach pin,$(VIEW_TABLE_PINS),'$(pin)') --log $(HANDOFF_CHECK)/view_tables.log
+
+boundary-paths: $(HANDOFF_DIR)/MANIFEST.sha256
+	$(call compare_flat,--pair ss func --paths $(foreach end,$(BOUNDARY_ENDPOINTS),'$(end)'))
+
+.PHONY: check-handoff
+
+check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
+	cd $(HANDOFF_DIR) && sha256sum --quiet -c $(<F)
+	$(call check_handoff)
+	$(call check_handoff,--negative)
+	$(call compare_flat)
+	$(call compare_flat,--negative)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -828,6 +827,27 @@ $(CLOCKS_BUILD)/flat_%.txt: $(FLAT_INPUTS) $(TOP_FINAL)/qdec_top.gds
 check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
 	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
 	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
+
+# Own checks of the ECO's layout: the floorplan and scan check on its DEF,
+# and flat timing and the clock targets with the tiles' routed netlists, at
+# SS and FF in both modes. The scan shift and four-state reset checks stand
+# in tools/dft.mk.
+ECO_CLOCKS_BUILD   := $(ECO_BUILD)/clocks
+ECO_FLAT_SUMMARIES := $(subst $(CLOCKS_BUILD),$(ECO_CLOCKS_BUILD),$(FLAT_SUMMARIES))
+
+.PHONY: check-floorplan-eco check-clocks-eco check-eco
+
+$(ECO_CLOCKS_BUILD)/flat_%.txt: $(FLAT_INPUTS) $(ECO_FINAL)/qdec_top.gds
+	$(call flat_session,$(ECO_FINAL)/qdec_top.v,$(ECO_RESULTS)/6_final.spef)
+
+check-floorplan-eco: $(ECO_FINAL)/qdec_top.def
+	python3 scripts/check_floorplan.py --level qdec_top --def $(ECO_FINAL)/qdec_top.def --lef $(LEVEL_LEFS) $(TILE_VIEWS)/qdec_tile.lef
+
+check-clocks-eco: $(ECO_FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
+	python3 scripts/check_clocks.py --flat $(ECO_CLOCKS_BUILD) --pending signoff/pending \
+	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(ECO_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
+
+check-eco: check-floorplan-eco check-clocks-eco check-scan-eco check-reset-eco equiv-eco
 
 # Own proofs of the tile's surviving mutants, and their broken forms, each
 # of which must end in a trace

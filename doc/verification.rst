@@ -176,6 +176,58 @@ W + 1 rounds holds no busiest round, and ``make check-bench-window``
 passes only when such a run fails on the missing decode window and on
 nothing else. A stream of W + 2 rounds passes.
 
+3.1 Intake stall counter
+------------------------
+
+Since release 1.3, which added ``INTAKE_STALLS`` by ECO, the testbench
+keeps its own count of stall cycles at the syndrome port. A cycle counts
+when ``syn_valid`` is 1 and ``syn_ready`` is 0 at a ``core_clk`` edge, once
+``syn_ready`` has been 1 after the last core reset. The count is never
+taken in test mode and is cleared by a core reset and by every effective
+write of 1 to ``CLEAR``. The testbench of release 1.2 stays as it was, and
+the ECO's copy of it carries these checks.
+
+Every read of the register is compared with a window of the count. Its
+low end is the count 50 ns, two bus cycles and the counter's three cycles
+earlier, and its high end is the count now. After a ``CLEAR`` the window
+widens by the 32 ns in which the clear may land, and for 50 ns after an
+AHB reset alone it also admits 0. Once the count has been still for
+longer than the window, the read must equal it exactly. These margins add
+a quarter to the interface's figures (section 5.3). The runs read the
+register as listed below.
+
+.. table:: Reads of INTAKE_STALLS
+
+   ==============  ================================================================
+   Run             Reads
+   ==============  ================================================================
+   every run       Exact, at the end of every case, with the other counters
+   ``workload``    At the end, equal to the run's ``intake_stall_cycles`` figure
+   ``traffic``     Six reads while ``corr_ready`` is held low for 3,200 cycles
+   ``overload``    A read every 250 ns through the back-to-back burst, and 0 after
+                   ``CLEAR``
+   ``flush``       One read while the correction stream is held
+   ``ahb``         Reset value, ignored address bits, an ignored write, 0x02C and
+                   0x030 still unmapped. With ``corr_ready`` low, a stall of 1,800
+                   cycles, then ``CLEAR`` written during the stall and read ten
+                   times over 200 ns
+   ``reset_core``  A read before the reset in traffic, and an exact compare after
+                   the release with a beat offered from its first cycle
+   ``reset_ahb``   Reads in the first transfers after an AHB reset alone: the first
+                   reads 0, later ones 0 and then the core's count, exact 100 ns on
+   ``reset_both``  In all 36 steps of the sweep, rounds offered from the first
+                   cycle after the core release, then an exact compare
+   ==============  ================================================================
+
+Each check was seen to fail on a broken copy of the patched RTL. Counting
+from the reset instead of the first ``syn_ready`` failed ``reset_core``,
+``reset_ahb``, ``reset_both``, ``ahb`` and ``single``. A counter that
+``CLEAR`` does not clear failed ``ahb`` and ``overload``, and an AHB copy
+that ``hresetn`` does not clear failed ``reset_ahb``. Counting accepted
+beats failed ``workload``, counting each stall twice failed the reads
+during stalls, and the register also read at 0x02C failed ``ahb``. The
+32-bit wrap and reads during a core reset are not exercised.
+
 4 Random start state
 ====================
 
@@ -198,17 +250,19 @@ unreset, a changed gate, a figure over its limit, a missing report.
    ``model``                   Region and token properties of the reference model, and
                                the generated cases against their generator
    ``check-scan-tile``,        A pattern shifted through every chain of the routed
-   ``check-scan-top``          netlists, session by session, with the chains of stopped
+   ``check-scan-eco``          netlists, session by session, with the chains of stopped
                                tiles holding
-   ``check-reset-x``           Four-state simulation of both routed netlists: no control
+   ``check-reset-eco``         Four-state simulation of both routed netlists: no control
                                output unknown after both resets
-   ``equiv-tile``,             The routed netlist of each level proved equal to the RTL,
-   ``equiv-top``               with the scan inputs held off
-   ``check-floorplan``         Utilization, keep-outs, pin sides, tile orientation, chains
-                               and routing layers of the placed layouts
+   ``equiv-tile``,             The routed netlist of the tile proved equal to its RTL, and
+   ``equiv-eco``               the top's after the ECO to the patched RTL, with the scan
+                               inputs held off
+   ``check-floorplan``,        Utilization, keep-outs, pin sides, tile orientation, chains
+   ``check-floorplan-eco``     and routing layers of the placed layouts, and of the ECO's
+                               routed DEF
    ``check-placed``,           Placed and routed slack, router markers and utilization
    ``check-routed``            against signoff/pending
-   ``check-clocks``            Flat timing of the block with every tile at SS and FF in
+   ``check-clocks-eco``        Flat timing of the block with every tile at SS and FF in
                                ``func`` and each shift session, insertion delay and skew
                                across the block and in each tile, SLVT share, tile
                                utilization
@@ -282,7 +336,10 @@ scan clock) were of the kinds that the tile's list argues. Top mutant 15
 of the spine-only draw, which forwarded a disabled patch's first beat into
 a slot that still held an offer, survived the first run of that draw and
 was caught once the ``malformed`` run sent such a round (CI run at commit
-4b1ca52: 29 of 30 and 19 of 20). Where the table names ``mutant-proof``,
+4b1ca52: 29 of 30 and 19 of 20). The draw on the patched RTL of release
+1.3 (``make function-eco`` at commit baaa0ee) left the same two survivors,
+top 11 and 98, and none of its mutants fell in the stall counter's logic,
+so that logic rests on the checks of section 3.1 alone. Where the table names ``mutant-proof``,
 the proof of section 5 holds. The other reasons are argued from the RTL and
 the decoding rule of the specification (section 3), and are not proofs.
 

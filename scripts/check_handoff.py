@@ -389,10 +389,11 @@ def check_set(arguments, handoff, work, levels):
         if not sessions or any(value is None for value in sessions.values()):
             fail(f"{level}: slack not compared, since a session failed")
             continue
-        figures = record.get(level, {})
+        recorded = arguments.top_record if level == "qdec_top" else level
+        figures = record.get(recorded, {})
         for name in ("setup_slack_ns", "hold_slack_ns", "period_ns"):
             if name not in figures:
-                fail(f"{level}: no {name} in {arguments.record}")
+                fail(f"{level}: no {name} of {recorded} in {arguments.record}")
         if any(name not in figures for name in ("setup_slack_ns", "hold_slack_ns", "period_ns")):
             continue
         period_ps = figures["period_ns"] * 1000.0
@@ -457,6 +458,8 @@ def main():
     parser = argparse.ArgumentParser(description="Time each hand-off set alone and compare with sign-off.")
     parser.add_argument("--set", required=True, help="hand-off folder")
     parser.add_argument("--record", required=True, help="runs/signoff.csv")
+    parser.add_argument("--top-record", default="qdec_top",
+                        help="name of the top's rows in the record, qdec_top_eco after the ECO")
     parser.add_argument("--work", required=True, help="folder for session scripts and logs")
     parser.add_argument("--ss-libs", nargs="+", required=True)
     parser.add_argument("--tt-libs", nargs="+", required=True)

@@ -7,6 +7,8 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 OUT=${OUT:-build/shiftpower}
+# Configuration of the top level, signoff/qdec_top_eco.toml for the ECO
+TOP=${TOP:-signoff/qdec_top.toml}
 BUMPS=${BUMPS:-build/top/reports/asap7/qdec_top/base/bumps.txt}
 SESSIONS="0"
 TOP_RUNS=${TOP_RUNS:-4}
@@ -75,10 +77,10 @@ python3 scripts/bump_sources.py --bumps "$BUMPS" --out "$OUT/top_shift.toml" \
 # ---------------------------------------------------------------------------
 
 pids=()
-run top_func signoff/qdec_top.toml -j 1 -D "power_file=$OUT/top_func.toml" &
+run top_func "$TOP" -j 1 -D "power_file=$OUT/top_func.toml" &
 pids+=($!)
 # The whole busiest round, the top's window before release 1.1
-run top_round signoff/qdec_top.toml -j 1 -D "power_file=$OUT/top_func.toml" \
+run top_round "$TOP" -j 1 -D "power_file=$OUT/top_func.toml" \
     -D power_from=peak_start_ns -D power_to=peak_end_ns &
 pids+=($!)
 for session in $SESSIONS; do
@@ -87,7 +89,7 @@ for session in $SESSIONS; do
         wait "${pids[0]}" || failed=1
         pids=("${pids[@]:1}")
     fi
-    SCAN_SESSION=$session run "top_shift$session" signoff/qdec_top.toml -j 1 "${SHIFT_ARGS[@]}" \
+    SCAN_SESSION=$session run "top_shift$session" "$TOP" -j 1 "${SHIFT_ARGS[@]}" \
         -D "$(shift_workload "$session")" \
         -D "power_file=$OUT/top_shift.toml" &
     pids+=($!)
