@@ -12,8 +12,9 @@ Cumnock-QDEC plan review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. The table below lists each fault
 that was shown with a failing case, its severity, the change made, and the
-test or run that covers it. Rows R1 to R9 come from the first review and
-S1 to S5 from a second one. Test names are bench runs (Cumnock-QDEC
+test or run that covers it. Rows R1 to R9 come from the first review, S1
+to S5 from a second one, and R10 to R16 from the review of the release 1.3
+change, which adds ``INTAKE_STALLS`` by ECO (specification, section 4.4). Test names are bench runs (Cumnock-QDEC
 verification, section 2) or model checks (specification, section 9).
 
 .. list-table:: Review findings
@@ -95,6 +96,42 @@ verification, section 2) or model checks (specification, section 9).
      - moderate
      - A core reset clears the core copy, which is loaded again from the registers before ``syn_ready`` rises (specification 5.4).
      - Bench run ``reset_core``
+
+   * - R10
+     - With a beat offered from the first cycle after a core reset, ``syn_ready`` rises three cycles after the configuration is valid, so a counter gated by the configuration reads 3 and one gated by ``valid_head`` reads 1, and a bench that predicts from the port cannot know which.
+     - serious
+     - Counting starts after the first cycle since the core reset with ``syn_ready`` high, held by an intake bit that the core reset clears (interface 5.2).
+     - Bench runs ``reset_core``, ``reset_ahb`` and ``reset_both``, with rounds offered from the first cycle after the release and an exact compare: pass. A copy that counts from the reset fails all three.
+   * - R11
+     - About 100 new flops stitched into the nearer spine chain give a 3.9% spread of chain lengths against the floorplan check's 2%.
+     - serious
+     - The new flops are split between chains 32 and 33, and the floorplan check runs on the ECO's DEF.
+     - ``make check-floorplan-eco``: chains of 2,483 and 2,483 flops, pass. ``make check-scan-eco``: 34 chains, 4,966 flops, pass.
+   * - R12
+     - Stitching by proximity mixes the clock trees (a shift hop of about -200 ps of hold) or puts a flop after a synchronizer's first stage.
+     - serious
+     - Core flops go into core segments, fabric flops into chain 33's fabric tail, chain 33 still ends on a ``u_ahb_regs`` register, and no hop after a synchronizer's first stage is split.
+     - Shift-mode hold at SS and FF in sign-off of ``qdec_top_eco`` and in flat timing (+5.2 ps at FF); its crossings check: pass.
+   * - R13
+     - An AHB copy in ``qdec_reg_cdc``, which neither reset clears, reads its old value after an AHB reset alone.
+     - minor
+     - The copy ``status_intake_stalls`` sits in ``qdec_ahb_regs`` and ``hresetn`` clears it.
+     - Bench run ``reset_ahb``, reads in the first transfers after an AHB reset alone: pass. A copy that ``hresetn`` does not clear fails it.
+   * - R14
+     - The stall flag crosses about 165 um of spine in one cycle, against one tile pitch.
+     - minor
+     - The flag passes the intake's head and mid registers.
+     - Setup at SS on the ECO layout, +5.5 ps (stage report) and +6.5 ps (flat timing): pass.
+   * - R15
+     - The ECO steps had no hold repair, while the flag's input from ``syn_valid`` has no minimum delay and the top's hold slack is +6.0 ps.
+     - minor
+     - Hold is repaired under both modes, moving only new cells, and again in the shift mode alone with its own SDC.
+     - Hold at SS and FF in both modes on the ECO layout, +5.2 ps at FF: pass. The first layout of the stage missed shift hold at FF by 1.1 ps on that input (runs, section 7 of the ECO record).
+   * - R16
+     - CI is likely to pass 30 minutes with the released top and the ECO level both checked.
+     - minor
+     - The released top runs through its flow only, and the function checks run once, on the patched copy.
+     - CI on a clean clone (README, section 1.6).
 
 2 Statements found sound
 ========================

@@ -473,6 +473,12 @@ a node with a boundary edge. It also checks the counts and the distance rule
 of section 2.3. All of these hold, and in every copy of the A, B, C layout A
 is paired with B.
 
+Since release 1.3 the model also holds the stall count of ``INTAKE_STALLS``
+as the syndrome port shows it, one call a core cycle. The property check
+runs it over three port traces, among them a beat held from the first
+cycle after a core reset, which is counted only once ``syn_ready`` has been
+high, and over a clear and the wrap at 2^32.
+
 The test cases of the testbench (model/gen_cases.py) are formed from data
 errors and measurement errors drawn with fixed seeds, or placed by hand,
 from which the raw syndromes are computed. Every patch's list ends with one

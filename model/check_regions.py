@@ -10,8 +10,8 @@ import sys
 import time
 from collections import deque
 
-from qdec_model import (DISTANCE, PLUS_U, PLUS_V, Mesh, MeshWindow,
-                        ModelError, sign, window_from_package)
+from qdec_model import (DISTANCE, PLUS_U, PLUS_V, IntakeStallCounter, Mesh,
+                        MeshWindow, ModelError, sign, window_from_package)
 
 PROPERTIES = {
     "geometry": "mesh counts, edge ownership and graph distance",
@@ -21,6 +21,7 @@ PROPERTIES = {
     "d":        "token paths stay in their region and reach its root",
     "e":        "every growth phase ends",
     "abc":      "winner pairs A with B in the A, B, C layout",
+    "stalls":   "stall count from the first ready after a core reset",
 }
 
 
@@ -367,6 +368,38 @@ def check_layout(mesh, window, distances, reach, log):
 # Main
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Intake stall count
+# ---------------------------------------------------------------------------
+
+# A port trace of (valid, ready) cycles and the count it must end on: a
+# beat held from the first cycle after the reset, which is not counted
+# until ready has been seen, then stalls, a clear and the wrap.
+STALL_TRACES = (
+    ("beat held through the reset wait", [(1, 0)] * 38 + [(1, 1)] + [(1, 0)] * 3, 3),
+    ("no beat offered", [(0, 0)] * 5 + [(0, 1)] + [(0, 0)] * 4, 0),
+    ("stalls after traffic", [(0, 0)] * 3 + [(1, 1)] * 4 + [(1, 0)] * 7 + [(1, 1)] + [(1, 0)] * 2, 9),
+)
+
+
+def check_stalls(log):
+    for name, trace, expected in STALL_TRACES:
+        counter = IntakeStallCounter()
+        counter.core_reset()
+        for valid, ready in trace:
+            counter.cycle(valid, ready)
+        if counter.count != expected:
+            log.fail("stalls", name, f"count {counter.count}, expected {expected}")
+    counter.clear()
+    if counter.count != 0:
+        log.fail("stalls", "clear", f"count {counter.count} after a clear")
+    counter.count = (1 << 32) - 1
+    counter.cycle(1, 0)
+    if counter.count != 0:
+        log.fail("stalls", "wrap", f"count {counter.count} after the wrap")
+    return len(STALL_TRACES) + 2
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check growth, touch and token properties of the decoding rule.")
     parser.add_argument("--window", type=int, help="window depth for d = 11 (default: WINDOW_ROUNDS of the package)")
@@ -412,10 +445,13 @@ def main():
         copies, first = check_layout(mesh, window, distances, reach, log)
         rows.append((DISTANCE, window, kind, f"A, B, C copies ({first} paired in the first resolution)", copies))
 
+    stall_cases = check_stalls(log)
+
     # Report
     print(f"{'d':>3} {'W':>3}  {'mesh':<5} {'patterns':>9}  set")
     for distance, depth, kind, name, count in rows:
         print(f"{distance:>3} {depth:>3}  {kind:<5} {count:>9}  {name}")
+    print(f"{'':>3} {'':>3}  {'port':<5} {stall_cases:>9}  intake stall traces")
     print()
     for name, text in PROPERTIES.items():
         state = "PASS" if not log.count[name] else f"FAIL ({log.count[name]})"

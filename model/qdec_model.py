@@ -421,6 +421,28 @@ class PhaseCount:
         self.committed = False
 
 
+class IntakeStallCounter:
+    """INTAKE_STALLS as the syndrome port shows it, one call a core cycle."""
+
+    def __init__(self):
+        self.count = 0
+        self.armed = False
+
+    def core_reset(self):
+        self.count = 0
+        self.armed = False
+
+    def clear(self):
+        self.count = 0
+
+    # Counting starts once the port has shown ready after a core reset
+    def cycle(self, valid, ready):
+        if self.armed and valid and not ready:
+            self.count = (self.count + 1) % (1 << 32)
+        if ready:
+            self.armed = True
+
+
 class Tile:
 
     def __init__(self, window, distance=DISTANCE):
