@@ -446,7 +446,10 @@ ECO_REPORT_PINS   := $(TOP_REPORT_PINS)
 ECO_HOLD_MARGIN       := 5
 ECO_SHIFT_HOLD_MARGIN := 12
 
-# New sinks allowed on one leaf net of the clock trees
+# Setup margin of the round on extracted wires
+ECO_SETUP_MARGIN := 10
+
+# New loads allowed on one leaf net of the clock trees and the scan enable
 ECO_LEAF_SINKS := 6
 
 # Read data word of the new register, and the spine chains
@@ -470,13 +473,13 @@ $(ECO_STAMPS)/stage.sum: $(ECO_CONES) $(TOP_FINAL)/qdec_top.gds FORCE
 	$(call stamp,$(ECO_CONES) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(ECO_SDCS) \
 	  flow/scripts/eco_top.tcl flow/scripts/eco_shift_hold.tcl constraints/qdec_top_shift.sdc \
 	  flow/scripts/layer_rc.tcl tools/eco_repair.tcl $(TILE_VIEWS)/qdec_tile_ss.lib $(TILE_VIEWS)/qdec_tile_ff.lib, \
-	  $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(ECO_READ_REGISTER) $(ECO_READ_WORD) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(ECO_THREADS))
+	  $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(ECO_READ_REGISTER) $(ECO_READ_WORD) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_LEAF_SINKS) $(ECO_THREADS))
 
 # The tiles are timed by the margined views that sign-off reads
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/stage.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef ECO_EDITS=$(ECO_CONES) \
-	ECO_RESULT_DB=$(ECO_RESULTS)/6_0_eco.odb ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) \
+	ECO_RESULT_DB=$(ECO_RESULTS)/6_0_eco.odb ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SLOW_LIBS='$(SLOW_LIBS) $(TILE_VIEWS)/qdec_tile_ss.lib' \
 	ECO_FAST_LIBS='$(FAST_LIBS) $(TILE_VIEWS)/qdec_tile_ff.lib' \
 	ECO_SDC='$(ECO_SDCS)' LAYER_PARASITICS_FILE=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -547,9 +550,15 @@ $(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
 
-# ECO: views of the top after the ECO, as for the released top
-ECO_VIEWS     := $(ECO_BUILD)/views
-ECO_VIEW_LIBS := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_LIBS))
+# ECO: views of the top after the ECO, as characterized, then with the
+# boundary margins that the block's flat timing calls for (integration
+# notes, section 4)
+ECO_VIEWS         := $(ECO_BUILD)/views
+ECO_CHARACTERIZED := $(ECO_VIEWS)/characterized
+ECO_VIEW_LIBS     := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_LIBS))
+block_margins      = python3 scripts/view_margins.py --level block --mode $(2) --corner $(3) \
+	$(ECO_CHARACTERIZED)/$(call view_file,qdec_top,$(2),$(3)) $(1)/$(call view_file,qdec_top,$(2),$(3)) \
+	>> $(ECO_VIEWS)/margins.log
 
 .PHONY: views-eco
 
@@ -557,15 +566,18 @@ views-eco: $(ECO_VIEWS)/qdec_top.lef
 
 $(ECO_STAMPS)/views.sum: $(ECO_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
 	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
+	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl scripts/view_margins.py, \
 	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(ECO_VIEWS)/qdec_top.lef: $(ECO_STAMPS)/views.sum
-	@mkdir -p $(ECO_VIEWS)
+	@mkdir -p $(ECO_VIEWS) $(ECO_CHARACTERIZED)
 	$(foreach mode,$(VIEW_MODES), \
 	$(call handoff_sdc,ECO,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,ECO,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(ECO_VIEWS)) &&)) true
+	$(call block_view,ECO,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(ECO_CHARACTERIZED)) &&)) true
+	rm -f $(ECO_VIEWS)/margins.log
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(call block_margins,$(ECO_VIEWS),$(mode),$(corner)) &&)) true
 	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(ECO_VIEWS)/lef.log 2>&1
 
@@ -595,6 +607,13 @@ check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record 
 # setup and one hold arc of view copies, and each must fail
 compare_flat   = python3 scripts/compare_flat.py --set $(HANDOFF_DIR) --work $(HANDOFF_CHECK)/flat \
                  --jobs $(CHECK_JOBS) --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
+
+# The block's own views against the block's flat timing at every port, with
+# the hand-off SDC's budgets, drivers and loads; --negative lowers one
+# input's hold arc in a view copy, which must fail
+compare_block_views = python3 scripts/compare_block_views.py --set $(HANDOFF_DIR) \
+                      --work $(HANDOFF_CHECK)/block_views --jobs $(CHECK_JOBS) \
+                      --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
 $(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
                   $(ECO_FINAL)/qdec_top.gds $(ECO_VIEWS)/qdec_top.lef FORCE
@@ -630,7 +649,7 @@ view-tables: $(HANDOFF_DIR)/MANIFEST.sha256
 boundary-paths: $(HANDOFF_DIR)/MANIFEST.sha256
 	$(call compare_flat,--pair ss func --paths $(foreach end,$(BOUNDARY_ENDPOINTS),'$(end)'))
 
-.PHONY: check-handoff
+.PHONY: check-handoff check-block-views
 
 check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c $(<F)
@@ -638,6 +657,11 @@ check-handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 	$(call check_handoff,--negative)
 	$(call compare_flat)
 	$(call compare_flat,--negative)
+	$(MAKE) --no-print-directory check-block-views
+
+check-block-views: $(HANDOFF_DIR)/MANIFEST.sha256
+	$(call compare_block_views)
+	$(call compare_block_views,--negative)
 
 # ----------------------------------------------------------------------------
 # Pictures

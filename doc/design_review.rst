@@ -126,7 +126,7 @@ verification, section 2) or model checks (specification, section 9).
      - The ECO steps had no hold repair, while the flag's input from ``syn_valid`` has no minimum delay and the top's hold slack is +6.0 ps.
      - minor
      - Hold is repaired under both modes, moving only new cells, and again in the shift mode alone with its own SDC.
-     - Hold at SS and FF in both modes on the ECO layout, +5.2 ps at FF: pass. The first layout of the stage missed shift hold at FF by 1.1 ps on that input (runs, section 7 of the ECO record).
+     - Hold at SS and FF in both modes on the ECO layout, +5.2 ps at FF: pass. The first layout of the stage missed shift hold at FF by 1.1 ps on that input (run record "Release 1.3: INTAKE_STALLS by ECO", section 3).
    * - R16
      - CI is likely to pass 30 minutes with the released top and the ECO level both checked.
      - minor

@@ -383,7 +383,7 @@ foreach inst $new_cells {
 # ----------------------------------------------------------------------------
 
 # A new register joins the leaf net of the nearest register that shares its
-# synthesized clock, and takes its scan enable from the nearest scan flop.
+# synthesized clock, and the scan enable net of the nearest scan flop.
 proc distance {first second} {
     lassign [centre $first] x1 y1
     lassign [centre $second] x2 y2
@@ -436,10 +436,26 @@ foreach inst $registers {
     }
     dict incr leaf_added [$leaf getName]
     [$inst findITerm CLK] connect $leaf
-    set enable [nearest $inst $scan_flops]
-    [$inst findITerm SE] connect [pin_net $enable SE]
 }
 note "clock: [llength $registers] new sinks on [dict size $leaf_added] leaf nets, at most $leaf_room on one"
+
+# The scan enable's leaf nets take new loads by the same rule; 32 on one
+# net slowed its edge to 328 ps at SS against the 320 ps limit.
+set enable_added [dict create]
+foreach inst $registers {
+    set ranked [lsort -real -index 1 [lmap other $scan_flops { list $other [distance $inst $other] }]]
+    set enable ""
+    foreach item $ranked {
+        set candidate [pin_net [lindex $item 0] SE]
+        if {![dict exists $enable_added [$candidate getName]] || [dict get $enable_added [$candidate getName]] < $leaf_room} {
+            set enable $candidate
+            break
+        }
+    }
+    dict incr enable_added [$enable getName]
+    [$inst findITerm SE] connect $enable
+}
+note "scan enable: [llength $registers] new loads on [dict size $enable_added] nets, at most $leaf_room on one"
 
 # ----------------------------------------------------------------------------
 # Legal places, start cells held
@@ -709,6 +725,8 @@ detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -bottom_routing_l
 
 # Placement and route estimates part from extraction by 10 to 15 ps here,
 # more than the misses left, so the last round repairs on extracted wires.
+# Its setup margin covers the few picoseconds by which this extraction and
+# sign-off's part; only the ECO's cells can change, so only its paths gain.
 # The new sinks on the leaf nets also move the start's own hops, so this
 # round may buffer start nets; start cells are still held.
 define_process_corner -ext_model_index 0 X
@@ -740,7 +758,7 @@ foreach inst $registers {
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
 hold_start LOCKED
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 legalize
 global_route -end_incremental
