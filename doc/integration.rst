@@ -9,8 +9,8 @@ Cumnock-QDEC integration notes
 1 Hand-off set
 ==============
 
-``make handoff`` gathers the views of the routed tile and the routed block
-into build/handoff, with a manifest of their SHA-256 sums that
+``make handoff`` gathers the views of the routed tile and of the routed
+block after the release 1.3 ECO into build/handoff, with a manifest of their SHA-256 sums that
 ``sha256sum -c MANIFEST.sha256`` checks in that folder. A stage is redone
 only when the content of its inputs changes. The manifest is written only
 after the set has passed its own timing check (section 6). The files are
@@ -25,12 +25,12 @@ listed below.
    ``qdec_top.lef``             Block abstract                              flow/scripts/top_lef.tcl
    ``qdec_top.v``               Routed block netlist, tiles as instances    Layout flow, final netlist
    ``qdec_top.spef``            Block parasitics, tiles excluded            Layout flow, extraction
-   ``qdec_top_ss.lib``          Block timing view, func, SS                 flow/scripts/block_views.tcl
-   ``qdec_top_tt.lib``          Block timing view, func, TT                 flow/scripts/block_views.tcl
-   ``qdec_top_ff.lib``          Block timing view, func, FF                 flow/scripts/block_views.tcl
-   ``qdec_top_shift_ss.lib``    Block timing view, shift, SS                flow/scripts/block_views.tcl
-   ``qdec_top_shift_tt.lib``    Block timing view, shift, TT                flow/scripts/block_views.tcl
-   ``qdec_top_shift_ff.lib``    Block timing view, shift, FF                flow/scripts/block_views.tcl
+   ``qdec_top_ss.lib``          Block timing view, func, SS                 block_views.tcl, then view_margins.py
+   ``qdec_top_tt.lib``          Block timing view, func, TT                 block_views.tcl, then view_margins.py
+   ``qdec_top_ff.lib``          Block timing view, func, FF                 block_views.tcl, then view_margins.py
+   ``qdec_top_shift_ss.lib``    Block timing view, shift, SS                block_views.tcl, then view_margins.py
+   ``qdec_top_shift_tt.lib``    Block timing view, shift, TT                block_views.tcl, then view_margins.py
+   ``qdec_top_shift_ff.lib``    Block timing view, shift, FF                block_views.tcl, then view_margins.py
    ``qdec_top_func.sdc``        Block constraints, functional mode          flow/scripts/handoff_sdc.tcl
    ``qdec_top_shift.sdc``       Block constraints, scan shift mode          flow/scripts/handoff_sdc.tcl
    ``qdec_tile.gds``            Tile layout                                 Layout flow, stream-out of the tile
@@ -313,6 +313,105 @@ the other seven tiles by +5.1 to +5.2 ps. Those seven pins, which are not
 among the compared endpoints, therefore read 0.5 to 0.6 ps more hold slack
 than flat timing by the unbroken view, within the bound. With three
 sessions at once, ``make check-handoff`` took 36 minutes.
+
+The block's own views are held to the block's flat timing in the same
+way, at every port, at SS and FF in both modes. scripts/compare_block_views.py
+times the flat block as the comparison above does, with the hand-off SDC
+of the mode, and times each block view as the only cell of a wrapper
+whose ports carry the same SDC, with the clocks on the wrapper's clock
+ports. Both sessions drive every input with ``BUFx4_ASAP7_75t_R`` and load
+the outputs with 5 fF, and the correction outputs with 10 fF. The port
+delays count from reference pins inside the block, which a view hides, so
+in the wrapper each delay counts from the flat session's arrival at its
+reference pin, late for a maximum delay and early for a minimum one, with
+no credit for a common clock path. The worst setup and hold slack at each
+port are compared.
+
+The comparison fails where a view reads more than 2 ps more slack than
+flat timing at a port, or more than 30 ps less, and where a port has a
+path in one session only. The optimism bound is that of the tile views,
+since both levels are written alike. The pessimism bound is 5 ps wider,
+because the scan outputs carry the tile views' clock-to-output pessimism
+through a spine buffer and a port net of their own. Ports with no path in
+either session are listed with the reason: the clock ports, the ports that
+case analysis holds, the inputs that the interface ignores, ``hreadyout``
+and ``hresp``, and in the shift mode the functional outputs.
+
+The block views of the release 1.2 set, as characterized, failed at 173
+port checks. Each difference below is the view's slack less the flat
+slack, so that a positive one is optimistic.
+
+.. table:: Block views of the release 1.2 set against flat timing, no margins
+
+   =====  ======  =========================  ==========================  =========================  ==========================
+   Mode   Corner  Setup largest optimism     Setup largest pessimism     Hold largest optimism      Hold largest pessimism
+   =====  ======  =========================  ==========================  =========================  ==========================
+   func   SS      +384.2 ps, ``core_rst_n``  -24.9 ps, ``scan_out[14]``  +8.1 ps, ``scan_out[10]``  -19.8 ps, ``syn_data[34]``
+   func   FF      +223.4 ps, ``core_rst_n``  -14.5 ps, ``scan_out[14]``  +4.0 ps, ``scan_out[2]``   -11.6 ps, ``syn_patch[2]``
+   shift  SS      +331.0 ps, ``core_rst_n``  -26.6 ps, ``scan_out[14]``  +8.0 ps, ``scan_out[10]``  -21.0 ps, ``syn_data[34]``
+   shift  FF      +187.8 ps, ``core_rst_n``  -14.2 ps, ``scan_out[14]``  +3.2 ps, ``scan_out[2]``   -11.5 ps, ``syn_patch[2]``
+   =====  ======  =========================  ==========================  =========================  ==========================
+
+At every input the views read 0.6 to 21.0 ps less hold slack than flat
+timing, so they do not overstate the chip's hold margin there. The
+optimism has three causes. The ideal ramp at the clock pin makes the
+view's clock about 2 ps late, so clocked inputs read up to 2.1 ps more
+setup slack (``syn_data[57]``, func, FF). The scan outputs add the spine's
+port nets to the tile's lumped outputs, and their early clock-to-output
+arcs read up to 8.1 ps more hold slack. Finally, an arc counts from the
+clock pin and cannot state a bound that ignores clock latency. The view
+writer takes the capture latency off the setup arc of ``core_rst_n``,
+which only a ``set_max_delay -ignore_clock_latency`` from the pin bounds,
+and in the functional mode ``scan_out[33]``, launched by ``hclk`` and
+bounded the same way, reads 223.1 ps (SS) and 129.6 ps (FF) more setup
+slack.
+
+scripts/view_margins.py adds the margins below to the characterized block
+views (``--level block``, kept in build/eco/views/characterized). TT is
+not compared and takes the SS figures.
+
+.. table:: Margins in the block views
+
+   ===============================================  ===========  ===========  ===========================
+   Arc                                              SS and TT    FF           Largest optimism (SS, FF)
+   ===============================================  ===========  ===========  ===========================
+   Input setup                                      +3.0 ps      +3.0 ps      +2.0 ps, +2.1 ps
+   Early clock-to-output                            -10.0 ps     -6.0 ps      +8.1 ps, +4.0 ps
+   ``core_rst_n`` setup, func                       +385.0 ps    +225.0 ps    +384.2 ps, +223.4 ps
+   ``core_rst_n`` setup, shift                      +335.0 ps    +190.0 ps    +331.0 ps, +187.8 ps
+   ``scan_out[33]`` late clock-to-output, func      +225.0 ps    +132.0 ps    +223.1 ps, +129.6 ps
+   ===============================================  ===========  ===========  ===========================
+
+The figures were set on the release 1.2 set and then held on the views
+written from the ECO's layout (run 37), where no port reads more slack by
+the view than by flat timing. The results are listed below.
+
+.. table:: Block views of the ECO's layout against flat timing, margined
+
+   =====  ======  =====  ===============  ===============  ==============================
+   Mode   Corner  Check  Largest          Largest          Port of the largest
+                         optimism (ps)    pessimism (ps)   pessimism
+   =====  ======  =====  ===============  ===============  ==============================
+   func   SS      setup  -1.0             -24.7            ``scan_out[14]``
+   func   SS      hold   -1.3             -19.7            ``hrdata[17]``
+   func   FF      setup  -0.9             -14.5            ``scan_out[14]``
+   func   FF      hold   -0.9             -11.6            ``syn_patch[2]``
+   shift  SS      setup  -1.1             -26.5            ``scan_out[14]``
+   shift  SS      hold   -1.5             -20.9            ``syn_data[34]``
+   shift  FF      setup  -1.4             -14.2            ``scan_out[14]``
+   shift  FF      hold   -0.6             -11.5            ``syn_patch[2]``
+   =====  ======  =====  ===============  ===============  ==============================
+
+The margins of ``core_rst_n`` and ``scan_out[33]`` restate a bound that
+ignores clock latency in arcs that count from the clock pin, so they hold
+only for the clock tree that they were measured on, and ``make
+check-handoff`` flags them if the tree changes. A chip timing run that
+needs those two bounds exactly should take them from the hand-off SDC
+rather than from the views. The negative case lowers the hold arc of the
+block input nearest the optimism bound in a copy of the FF functional
+view until that input reads 2.5 ps of optimism, and the comparison must
+fail there. With four sessions at once the comparison takes about 11
+minutes and its negative case as long again.
 
 Paths through the tiles are kept. The scan ports of the tile chains reach
 a tile pin through one buffer, with no spine register, and their arcs come

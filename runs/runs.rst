@@ -52,3 +52,16 @@ in the last column.
    28, b3c18cd, tile, routed, +63.7, 0, +11.5, 0, 0, "3,951 (69.1%)", final_signoff.rst
    29, b3c18cd, top, routed, +31.7, 0, +4.9, 0, 0, "48,485 (83% with tiles)", final_signoff.rst
    30, 4ecf5a7, top, routed, +35.7, 0, +4.9, 0, 0, "48,474 (83% with tiles)", final_signoff.rst
+   31, (working), top ECO, routed, -13.7, -27.4, -2.4, 0, 0, "48,537 (83% with tiles)", eco_intake_stalls.rst
+   32, (working), top ECO, routed, +7.4, 0, +13.5, 0, 0, "not read (83% with tiles)", eco_intake_stalls.rst
+   33, (working), top ECO, routed, +5.7, 0, +5.1, 0, 0, "not read (83% with tiles)", eco_intake_stalls.rst
+   34, (working), top ECO, routed, +3.6, 0, +5.2, 0, 0, "not read (83% with tiles)", eco_intake_stalls.rst
+   35, (working), top ECO, routed, +3.6, 0, +5.2, 0, 0, "not read (83% with tiles)", eco_intake_stalls.rst
+   36, baaa0ee, top ECO, routed, +5.5, 0, +5.2, 0, 0, "48,537 (83% with tiles)", eco_intake_stalls.rst
+   37, 2eabc66, top ECO, routed, +18.2, 0, +5.2, 0, 0, "48,536 (83% with tiles)", eco_intake_stalls.rst
+
+Runs 31 to 37 are the ECO stage of release 1.3 on the run 30 database,
+with every start cell in place, so their overflow is that of the
+incremental global route of the touched nets. The clean-checkout record
+run at 2eabc66 rebuilt the released top byte for byte as run 30 and the
+ECO's layout byte for byte as run 37.
