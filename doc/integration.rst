@@ -543,4 +543,12 @@ with the slacks below against the sign-off record (2% of 833.333 ps is
 
 The set's SPEF is the layout flow's extraction, whereas sign-off extracts
 its own parasitics. Whether that or the timer makes the difference in
-setup was not examined.
+setup was not examined on the release 1.2 set.
+
+The release 1.3 set fails this check at the block's setup. Timed alone it
+reads 19.0 ps against the record's 39.1 ps, 20.2 ps apart, on the carry
+path of the ECO's new counter, where the flow's extraction reads each of
+16 cells about 1 ps slower than sign-off's and the data arrive 17.3 ps
+later. The tile's figures and the block's hold agree within 9.8 ps. The
+manifest of the release 1.3 set is therefore not written, and the item is
+open. Both readings of that path meet the period.

@@ -144,9 +144,34 @@ every other net kept its wires. The added cells are listed below.
    BUFx2, BUFx4                         3      Read select fan-out and repair
    ===================================  =====  =========================================
 
-5 Not checked here
+5 Hand-off set
+=============
+
+The hand-off set of release 1.3 takes the ECO's layout. Its own timing
+check, which times the set alone in OpenSTA with the layout flow's SPEF,
+read the top's setup slack as 19.0 ps against the sign-off record's
+39.1 ps, 20.2 ps apart where the check allows 2% of the period (16.7 ps),
+and stopped the set there. Both sessions take the same worst path, from
+``u_intake.u_stall_counter.high[4]`` to ``high[14]`` through 16 cells of
+the copied carry logic, with the same clock paths and 45.7 ps of clock
+reconvergence credit against 45.9. The data arrive 17.3 ps later with the
+flow's extraction (1,166.6 against 1,149.3 ps), about 1 ps in each cell,
+so the difference is the two extractions over a long chain of small
+cells. In release 1.2 the worst path was a short one, and the two read
+2.9 ps apart. The item is open (signoff/pending, ``handoff_check``). A
+faster carry path for the new counter, or the sign-off extraction in the
+set, would close it; neither was tried in this release.
+
+The comparisons of the tile views and of the block views with flat
+timing ran on a copy of the same set made from the build of the run 37
+layout, whose files equal the release set's but for the date records of
+the two GDS files. Both passed, with no optimism at any compared endpoint
+or port, and their negative cases failed as they must (integration notes,
+section 4).
+
+6 Not checked here
 ==================
 
-Shift power and the drop of each shift session on the ECO layout, and the
-block views written from it, are recorded in the sign-off record (section
-10) and the integration notes (section 4).
+The figures of the whole sign-off are in the sign-off record (section
+10). TT views are not compared with flat timing, and the block views are
+not compared with a chip-level flat timing.

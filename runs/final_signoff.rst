@@ -407,3 +407,61 @@ record check matched every recorded figure at both levels.
    VIEW AGAINST FLAT PASS
    NEGATIVE CASE PASS: both moved arcs failed the comparison (16 faults)
 
+
+10 Release 1.3
+==============
+
+Release 1.3 adds ``INTAKE_STALLS`` by ECO (run record "Release 1.3:
+INTAKE_STALLS by ECO"). The release is judged at the tile and at the top
+after the ECO (``qdec_top_eco``). A first record run at commit c9a5aaa
+failed the ECO level's electrical check, since 32 new flops of
+``u_ahb_regs`` shared one scan enable net (328 ps of slew at SS against
+320 ps), and was stopped once that was seen.
+
+``make signoff SIGNOFF_ARGS="--record -j 6"`` then ran on a fresh clone of
+commit 2eabc66 with an empty build folder, in 97 minutes, with a CI run
+beside it. The tile's DEF and netlists equal those of run 26, the
+released top's DEF and netlists those of run 30, and the ECO's those of
+run 37. The GDS files differ from the earlier builds only in their date
+records. The tile read SIGNOFF OPEN on the listed mutant item, and
+``qdec_top_eco`` SIGNOFF OPEN on levels, which follows the tile.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1901 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN qdec_tile (not signed off): 26 passed; open: mutants
+   PASS  frozen       6 of 6 items passed, 91 s
+           note: clock_tree: frozen.except allows 100 changes
+   PASS  slack        42 of 42 items passed, 296 s
+   PASS  mutants      3 of 3 items passed, 1982 s
+   PASS  drc          3 of 3 items passed, 2799 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN qdec_top_eco (not signed off): 29 passed; open: levels
+   CLOCKS PASS
+
+The ECO level's figures against the released top's are listed below.
+
+.. table:: Released top and the top after the ECO, sign-off figures
+
+   ===============================  ===============  ===============
+   Figure                           ``qdec_top``     ``qdec_top_eco``
+                                    (release 1.2)    (record 1.3)
+   ===============================  ===============  ===============
+   Setup slack, SS                  +48.0 ps         +39.1 ps
+   Hold slack, FF                   +6.0 ps          +5.6 ps
+   Synthesized cells                11,991           12,377
+   Cells added by the ECO           \-               416
+   Power, decode-phase peak         35.833 mW        35.969 mW
+   Static drop, decode-phase peak   0.905%           0.920%
+   Wire length                      152,868 um       158,579 um
+   Timed endpoints                  21,686           22,086
+   ===============================  ===============  ===============
+
+``make check-handoff`` on the same build stopped at the set's own timing
+check: the set timed alone reads the top's setup 20.2 ps below the
+record, against a bound of 16.7 ps, on the new counter's carry path (run
+record "Release 1.3: INTAKE_STALLS by ECO", section 5). That item is open.
+The comparisons of the views with flat timing ran on a copy of the set
+from the build of run 37 and passed.
