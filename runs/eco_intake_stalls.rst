@@ -104,31 +104,38 @@ ps, which only the ECO's cells can use, gave +18.2 ps.
 4 Result
 ========
 
-The committed stage gives the run 36 layout. The figures below compare it
-with the released top (run 30).
+The committed stage gives the run 37 layout, which the record run at
+commit 2eabc66 rebuilt byte for byte from a clean checkout. The figures
+below compare it with the released top (run 30).
 
 .. table:: Released top against the ECO's layout
 
    ====================================  ===========  ===========
-   Figure                                Run 30       Run 36
+   Figure                                Run 30       Run 37
    ====================================  ===========  ===========
-   Setup at SS, stage report             +35.7 ps     +5.5 ps
+   Setup at SS, stage report             +35.7 ps     +18.2 ps
    Hold at FF, stage report              +4.9 ps      +5.2 ps
-   Flat setup at SS, tiles included      +33.0 ps     +6.5 ps
+   Setup at SS, sign-off                 +48.0 ps     +39.1 ps
+   Hold at FF, sign-off                  +6.0 ps      +5.6 ps
+   Flat setup at SS, tiles included      +33.0 ps     +19.0 ps
    Flat hold at FF, both modes           +4.8 ps      +5.2 ps
-   Block insertion, min to max (SS)      365.2 to     365.2 to
-                                         390.9 ps     390.9 ps
+   Block insertion, min to max (SS)      365.2 to     365.3 to
+                                         390.9 ps     391.0 ps
    Block skew (SS)                       25.7 ps      25.7 ps
+   Power, decode-phase peak              35.833 mW    35.969 mW
+   Static drop, decode-phase peak        0.905%       0.920%
+   Shift session 0, power and drop       15.196 mW,   15.230 mW,
+                                         0.254%       0.254%
    Spine chains                          2,433 each   2,483 each
    Router violations                     0            0
-   Antenna violations                    0            0
    ====================================  ===========  ===========
 
 The worst setup path after the ECO is the new counter's upper half, which
 the copied cone gives as synthesized. The stage added 416 cells and
 removed, moved and resized no start cell. The nets that the stage changed
-or created, 519 of them, had no wires before its detailed routing, and
-every other net kept its wires. The added cells are listed below.
+or created, 535 of them, had no wires before its detailed routing, and
+every other net kept its wires. The added cells of run 36, which differ
+from run 37's only in the repair round, are listed below.
 
 .. table:: Cells added by the ECO (run 36)
 
@@ -145,7 +152,7 @@ every other net kept its wires. The added cells are listed below.
    ===================================  =====  =========================================
 
 5 Hand-off set
-=============
+==============
 
 The hand-off set of release 1.3 takes the ECO's layout. Its own timing
 check, which times the set alone in OpenSTA with the layout flow's SPEF,
