@@ -674,11 +674,12 @@ define picture
 	> $(basename $(2)).log 2>&1
 endef
 
-# Small copies of the routed pictures for the documents, committed
+# Small copies of the routed pictures for the documents, committed; the top
+# is that of the release, after the ECO
 .PHONY: doc-pictures
 
-doc-pictures: $(TOP_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
-	convert $(TOP_FINAL)/qdec_top.png -resize 800x -colors 64 -strip doc/images/qdec_top_routed.png
+doc-pictures: $(ECO_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
+	convert $(ECO_FINAL)/qdec_top.png -resize 800x -colors 64 -strip doc/images/qdec_top_routed.png
 	convert $(TILE_FINAL)/qdec_tile.png -resize 500x -colors 64 -strip doc/images/qdec_tile_routed.png
 
 # Drop maps of the shift power runs at SS and the top's grid, committed. The
