@@ -465,3 +465,27 @@ record, against a bound of 16.7 ps, on the new counter's carry path (run
 record "Release 1.3: INTAKE_STALLS by ECO", section 5). That item is open.
 The comparisons of the views with flat timing ran on a copy of the set
 from the build of run 37 and passed.
+
+On the same build at commit da8f90b, which holds the record of the ECO
+level, ``make signoff SIGNOFF_ARGS="--release -j 6"`` ran the release bars
+at both levels with the own checks, in 84 minutes, and rebuilt nothing.
+The tile failed on the listed mutant item alone, with survivors 1, 5, 6,
+21 and 25, and ``qdec_top_eco`` on levels alone. The record check matched
+every recorded figure at both levels. Release 1.3 is commit da8f90b; the
+later commits change documents, the pending row of the hand-off check and
+the layout picture's target only.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1669 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL qdec_tile (not signed off): 27 passed; failed: mutants
+   PASS  frozen       6 of 6 items passed, 120 s
+   PASS  gatesim      24 of 24 items passed, 1103 s
+   PASS  mutants      3 of 3 items passed, 1876 s
+   PASS  drc          3 of 3 items passed, 3084 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL qdec_top_eco (not signed off): 30 passed; failed: levels
+   CLOCKS PASS
