@@ -48,11 +48,13 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # A stage's stamp holds the checksum of its inputs and settings. It is
 # rewritten only when that changes, so stages rerun on new content, never on
-# a newer date alone.
+# a newer date alone. Parallel sub-makes can test one stamp at once, so each
+# writes its own scratch file and renames it into place.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@scratch=$@.$$$$; \
+	{ sha256sum $(1); echo '$(2)'; } | sha256sum > $$scratch && \
+	if cmp -s $$scratch $@; then rm -f $$scratch; else mv -f $$scratch $@; fi
 endef
 
 # ----------------------------------------------------------------------------
