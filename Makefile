@@ -448,8 +448,12 @@ ECO_REPORT_PINS   := $(TOP_REPORT_PINS)
 ECO_HOLD_MARGIN       := 5
 ECO_SHIFT_HOLD_MARGIN := 12
 
-# Setup margin of the round on extracted wires
-ECO_SETUP_MARGIN := 10
+# Setup margin of the round on extracted wires. The layout's extraction
+# reads a long chain of the ECO's cells about 1 ps a cell slower than
+# sign-off's, since their wires climb to M5 and M6 past the start's routing.
+# New paths are therefore repaired to the start's worst slack (48.0 ps at
+# sign-off, 36.6 ps in this session), so that none of them sets the block's.
+ECO_SETUP_MARGIN := 45
 
 # New loads allowed on one leaf net of the clock trees and the scan enable
 ECO_LEAF_SINKS := 6

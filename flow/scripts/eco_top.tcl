@@ -725,10 +725,10 @@ detailed_route -output_drc $::env(ECO_REPORTS)/5_route_drc.rpt -bottom_routing_l
 
 # Placement and route estimates part from extraction by 10 to 15 ps here,
 # more than the misses left, so the last round repairs on extracted wires.
-# Its setup margin covers the few picoseconds by which this extraction and
-# sign-off's part; only the ECO's cells can change, so only its paths gain.
-# The new sinks on the leaf nets also move the start's own hops, so this
-# round may buffer start nets; start cells are still held.
+# Setup repair holds the start's nets too, so that a margin above the start's
+# own worst slack mends only the ECO's paths. Hold repair may buffer start
+# nets, since the new sinks on the leaf nets also move the start's own hops;
+# start cells are still held.
 define_process_corner -ext_model_index 0 X
 proc extracted {} {
     extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
@@ -758,7 +758,15 @@ foreach inst $registers {
 set before_repair [llength [$block getInsts]]
 global_route -start_incremental
 hold_start LOCKED
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+foreach net $held_nets {
+    if {[$net getSigType] ne "CLOCK"} {
+        $net setDoNotTouch 0
+    }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 legalize
 global_route -end_incremental
