@@ -65,7 +65,11 @@ sign-off checks where they were run.
                                                   slewed 328 ps at SS (limit 320), 42 pins over
    37     +18.2 ps    +5.2 ps   415        0      At most six new loads on a scan enable net, and
                                                   setup repaired to a 10 ps margin on extracted
-                                                  wires (commit 2eabc66)
+                                                  wires (commit 2eabc66). The hand-off set timed
+                                                  alone read setup 20.2 ps below sign-off
+   38     +36.1 ps    +5.2 ps   416        0      Setup repaired on extracted wires to a 45 ps
+                                                  margin with the start's nets held (commit
+                                                  40cb1dd). The worst path is the released top's
    =====  ==========  ========  =========  =====  ====================================================
 
 3 Decisions
@@ -100,6 +104,25 @@ spreads the new flops over 20 scan enable nets.
 Moving those loads cost the counter's upper half setup slack, which the
 round on extracted wires mended to +0.9 ps only. Its setup margin of 10
 ps, which only the ECO's cells can use, gave +18.2 ps.
+
+That left the new counter's carry path as the block's worst path, and the
+hand-off set, timed alone with the layout flow's SPEF, read it 20.2 ps
+below sign-off (section 5). The 16 nets of that path run 5 to 18 um with
+21 to 55 vias each, up to M6 and M7, because the legalizer sets the new
+cells into free sites among the start's cells in no useful order, and the
+start's routing already fills M2 and M3 there. The same path in the
+released counters runs 1 to 3 um with 8 to 24 vias on M2 to M4, and has
+70 to 93 ps of slack. The flow's extraction reads each of the new nets
+about 1 ps slower than sign-off's. Moving the new cells with
+``improve_placement`` shortened the new nets by 0.6% only and was not
+kept. Run 38 raises the setup margin of the round on extracted wires to
+45 ps, a little under the released top's worst sign-off slack (48.0 ps),
+and holds the start's nets as well as its cells while setup is repaired,
+so that only the new paths can change. Repair resized 14 new cells (5 to
+a larger size, 9 to a faster threshold voltage) and added none, and the
+counter's upper half went from +18.2 to +47.0 ps by the flow's
+extraction. The worst path of the block is again the released top's
+``corr_ready`` to ``u_output.queue_count[2]``.
 
 4 Result
 ========

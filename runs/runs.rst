@@ -59,6 +59,7 @@ in the last column.
    35, (working), top ECO, routed, +3.6, 0, +5.2, 0, 0, "not read (83% with tiles)", eco_intake_stalls.rst
    36, baaa0ee, top ECO, routed, +5.5, 0, +5.2, 0, 0, "48,537 (83% with tiles)", eco_intake_stalls.rst
    37, 2eabc66, top ECO, routed, +18.2, 0, +5.2, 0, 0, "48,536 (83% with tiles)", eco_intake_stalls.rst
+   38, 40cb1dd, top ECO, routed, +36.1, 0, +5.2, 0, 0, "48,536 (83% with tiles)", eco_intake_stalls.rst
 
 Runs 31 to 37 are the ECO stage of release 1.3 on the run 30 database,
 with every start cell in place, so their overflow is that of the

@@ -51,16 +51,16 @@ qdec_top_eco,bench_peak_end_ns,14240
 qdec_top_eco,bench_peak_start_ns,14083
 qdec_top_eco,bench_workload_end_ns,24081
 qdec_top_eco,bench_workload_start_ns,9220
-qdec_top_eco,cell_area_um2,2793.85
+qdec_top_eco,cell_area_um2,2793.89
 qdec_top_eco,core_area_um2,7127.08
 qdec_top_eco,die_area_um2,58478.6
 qdec_top_eco,excepted_endpoints,496
 qdec_top_eco,exceptions,16
-qdec_top_eco,hold_slack_ns,0.005648
+qdec_top_eco,hold_slack_ns,0.005625
 qdec_top_eco,max_delays_ns,0.833333
 qdec_top_eco,period_ns,0.833333
-qdec_top_eco,power_mw,35.9689
-qdec_top_eco,setup_slack_ns,0.039134
+qdec_top_eco,power_mw,35.9692
+qdec_top_eco,setup_slack_ns,0.045679
 qdec_top_eco,synth_cells,12377
 qdec_top_eco,timed_endpoints,22086
-qdec_top_eco,wire_length_um,158579
+qdec_top_eco,wire_length_um,158590
