@@ -121,12 +121,12 @@ verification, section 2) or model checks (specification, section 9).
      - The stall flag crosses about 165 um of spine in one cycle, against one tile pitch.
      - minor
      - The flag passes the intake's head and mid registers.
-     - Setup at SS on the ECO layout, +5.5 ps (stage report) and +6.5 ps (flat timing): pass.
+     - Setup at SS on the ECO layout (run 38), +45.7 ps at sign-off and +32.9 ps in flat timing with the tiles: pass.
    * - R15
      - The ECO steps had no hold repair, while the flag's input from ``syn_valid`` has no minimum delay and the top's hold slack is +6.0 ps.
      - minor
      - Hold is repaired under both modes, moving only new cells, and again in the shift mode alone with its own SDC.
-     - Hold at SS and FF in both modes on the ECO layout, +5.2 ps at FF: pass. The first layout of the stage missed shift hold at FF by 1.1 ps on that input (run record "Release 1.3: INTAKE_STALLS by ECO", section 3).
+     - Hold at SS and FF in both modes on the ECO layout (run 38), +5.6 ps at sign-off and +5.2 ps in flat timing at FF: pass. The first layout of the stage missed shift hold at FF by 1.1 ps on that input (run record "Release 1.3: INTAKE_STALLS by ECO", section 3).
    * - R16
      - CI is likely to pass 30 minutes with the released top and the ECO level both checked.
      - minor

@@ -383,8 +383,9 @@ not compared and takes the SS figures.
    ===============================================  ===========  ===========  ===========================
 
 The figures were set on the release 1.2 set and then held on the views
-written from the ECO's layout (run 37), where no port reads more slack by
-the view than by flat timing. The results are listed below.
+written from the ECO's layouts (runs 37 and 38), where no port reads more
+slack by the view than by flat timing. The results on run 38 are listed
+below.
 
 .. table:: Block views of the ECO's layout against flat timing, margined
 
@@ -394,7 +395,7 @@ the view than by flat timing. The results are listed below.
    =====  ======  =====  ===============  ===============  ==============================
    func   SS      setup  -1.0             -24.7            ``scan_out[14]``
    func   SS      hold   -1.3             -19.7            ``hrdata[17]``
-   func   FF      setup  -0.9             -14.5            ``scan_out[14]``
+   func   FF      setup  -0.9             -14.9            ``scan_out[33]``
    func   FF      hold   -0.9             -11.6            ``syn_patch[2]``
    shift  SS      setup  -1.1             -26.5            ``scan_out[14]``
    shift  SS      hold   -1.5             -20.9            ``syn_data[34]``
@@ -545,10 +546,21 @@ The set's SPEF is the layout flow's extraction, whereas sign-off extracts
 its own parasitics. Whether that or the timer makes the difference in
 setup was not examined on the release 1.2 set.
 
-The release 1.3 set fails this check at the block's setup. Timed alone it
-reads 19.0 ps against the record's 39.1 ps, 20.2 ps apart, on the carry
-path of the ECO's new counter, where the flow's extraction reads each of
-16 cells about 1 ps slower than sign-off's and the data arrive 17.3 ps
-later. The tile's figures and the block's hold agree within 9.8 ps. The
-manifest of the release 1.3 set is therefore not written, and the item is
-open. Both readings of that path meet the period.
+The first release 1.3 set, from run 37, failed this check at the
+block's setup. Timed alone it read 19.0 ps against the record's 39.1 ps,
+20.2 ps apart, on the carry path of the ECO's new counter, where the
+flow's extraction reads each of 16 cells about 1 ps slower than sign-off's
+and the data arrive 17.3 ps later. Run 38 repairs the ECO's new paths to
+a 45 ps setup margin, so the block's worst path is again one of the
+released top's, and its set passes with the figures below.
+
+.. table:: Hand-off check of the release 1.3 set against the sign-off record
+
+   =========  =====  =============  ===========  ===========
+   Level      Check  Set (ps)       Record (ps)  Difference
+   =========  =====  =============  ===========  ===========
+   Tile       Setup  71.7 (SS)      81.5         -9.8
+   Tile       Hold   11.5 (FF)      11.4         +0.1
+   Block      Setup  45.3 (SS)      45.7         -0.4
+   Block      Hold   5.2 (FF)       5.6          -0.4
+   =========  =====  =============  ===========  ===========

@@ -29,13 +29,13 @@ script runs it from commit f139fe1. All are on the layouts of the
 clean-checkout sign-off at commit 4b1ca52, which are byte for byte those
 of runs 26 and 27.
 
-Release 1.3 adds 100 scan flops to the spine by ECO (run 37). The runs
-were repeated on that layout (``OUT=build/shiftpower-eco
-TOP=signoff/qdec_top_eco.toml scripts/shift_power.sh`` on the build of
-commit 2eabc66). The spine's shift power rose from 1.398 to 1.431 mW and
-the session's from 15.196 to 15.230 mW, against a functional peak of
-35.969 mW (42.3%), and the top's drop in the session stayed at 0.254%.
-The table of one session holds.
+Release 1.3 adds 100 scan flops to the spine by ECO. The runs were
+repeated on the ECO's layout (``TOP=signoff/qdec_top_eco.toml
+scripts/shift_power.sh``), on run 37 at commit 2eabc66 and on run 38 at
+commit 40cb1dd, which gave the same figures. The spine's shift power rose
+from 1.398 to 1.431 mW and the session's from 15.196 to 15.230 mW, against
+a functional peak of 35.969 mW (42.3%), and the top's drop in the session
+stayed at 0.254%. The table of one session holds.
 
 .. table:: Sessions
 

@@ -134,3 +134,31 @@ converged after 30 minutes, nor had the same miter for a second mutant
 meant as the failing case. The single-copy property without the
 direction and layer terms was broken by that frame-78 trace, which is why
 the property names the two cases in which the strike matters.
+
+6 Stamp race in the release 1.3 CI
+==================================
+
+CI at a2189bb failed after 1,115 s with these lines:
+
+.. code-block:: text
+
+   mv: cannot stat 'build/eco/stamps/src.sum.new': No such file or directory
+   make[2]: *** [Makefile:400: build/eco/stamps/src.sum] Error 1
+   make[1]: *** [Makefile:934: ci-layout] Error 2
+
+``make ci`` starts the function checks of the patched top and the layout
+checks as two sub-makes once the ECO's layout is routed. Both read the
+patched copy, so both tested its stamp, which is rebuilt on every call and
+was written to one scratch file, ``src.sum.new``. One sub-make found the
+checksum unchanged and removed the scratch file before the other renamed
+it. The stamp now writes a scratch file named after its own process and
+renames it into place, which is atomic, so the sub-makes can test a stamp
+at the same time (db4632d). Eight parallel runs of ``make eco-src`` on a
+built copy passed in each of three rounds, where the former stamp failed
+20 of 24. CI then passed at db4632d in 1,617 s, beside the ECO stage runs
+of run 38, and at c24dd26 in 1,198 s, beside the release 1.3 run.
+
+Two sub-makes that both find a target stale would still both rebuild it.
+In CI every target that both read is built by the first make before the
+sub-makes start, and a test in which eight makes rebuilt a stale patched
+copy at once failed on the doubly applied patch, as expected.

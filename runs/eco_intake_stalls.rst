@@ -127,38 +127,44 @@ extraction. The worst path of the block is again the released top's
 4 Result
 ========
 
-The committed stage gives the run 37 layout, which the record run at
-commit 2eabc66 rebuilt byte for byte from a clean checkout. The figures
-below compare it with the released top (run 30).
+The committed stage gives the run 38 layout, which the record run at
+commit 78f0a71 rebuilt byte for byte from a clean checkout (DEF and
+netlist). The figures below compare it with the released top (run 30) and
+with run 37, the layout of the first record run at commit 2eabc66.
 
-.. table:: Released top against the ECO's layout
+.. table:: Released top against the ECO's layouts
 
-   ====================================  ===========  ===========
-   Figure                                Run 30       Run 37
-   ====================================  ===========  ===========
-   Setup at SS, stage report             +35.7 ps     +18.2 ps
-   Hold at FF, stage report              +4.9 ps      +5.2 ps
-   Setup at SS, sign-off                 +48.0 ps     +39.1 ps
-   Hold at FF, sign-off                  +6.0 ps      +5.6 ps
-   Flat setup at SS, tiles included      +33.0 ps     +19.0 ps
-   Flat hold at FF, both modes           +4.8 ps      +5.2 ps
-   Block insertion, min to max (SS)      365.2 to     365.3 to
-                                         390.9 ps     391.0 ps
-   Block skew (SS)                       25.7 ps      25.7 ps
-   Power, decode-phase peak              35.833 mW    35.969 mW
-   Static drop, decode-phase peak        0.905%       0.920%
-   Shift session 0, power and drop       15.196 mW,   15.230 mW,
-                                         0.254%       0.254%
-   Spine chains                          2,433 each   2,483 each
-   Router violations                     0            0
-   ====================================  ===========  ===========
+   ====================================  ===========  ===========  ===========
+   Figure                                Run 30       Run 37       Run 38
+   ====================================  ===========  ===========  ===========
+   Setup at SS, stage report             +35.7 ps     +18.2 ps     +36.1 ps
+   Hold at FF, stage report              +4.9 ps      +5.2 ps      +5.2 ps
+   Setup at SS, sign-off                 +48.0 ps     +39.1 ps     +45.7 ps
+   Hold at FF, sign-off                  +6.0 ps      +5.6 ps      +5.6 ps
+   Flat setup at SS, tiles included      +33.0 ps     +19.0 ps     +32.9 ps
+   Flat hold at FF, both modes           +4.8 ps      +5.2 ps      +5.2 ps
+   Block insertion, min to max (SS)      365.2 to     365.3 to     365.3 to
+                                         390.9 ps     391.0 ps     391.0 ps
+   Block skew (SS)                       25.7 ps      25.7 ps      25.7 ps
+   Power, decode-phase peak              35.833 mW    35.969 mW    35.969 mW
+   Static drop, decode-phase peak        0.905%       0.920%       0.920%
+   Shift session 0, power and drop       15.196 mW,   15.230 mW,   15.230 mW,
+                                         0.254%       0.254%       0.254%
+   Spine chains                          2,433 each   2,483 each   2,483 each
+   Router violations                     0            0            0
+   ====================================  ===========  ===========  ===========
 
-The worst setup path after the ECO is the new counter's upper half, which
-the copied cone gives as synthesized. The stage added 416 cells and
-removed, moved and resized no start cell. The nets that the stage changed
-or created, 535 of them, had no wires before its detailed routing, and
-every other net kept its wires. The added cells of run 36, which differ
-from run 37's only in the repair round, are listed below.
+The worst setup path of run 38 is the released top's ``corr_ready`` to
+``u_output.queue_count[2]``, with the same data path as in run 37 (+47.5
+ps there). Sign-off counts that input's delay from the register nearest
+the mean clock arrival, which moved from ``u_intake.round_z[159]`` (403.3
+ps) to ``u_staging.slot_x[721]`` (405.1 ps) as the new sinks changed the
+mean, and the 1.8 ps between the two is the whole difference. The stage
+added 416 cells and removed, moved and resized no start cell. The nets
+that the stage changed or created, 535 of them, had no wires before its
+detailed routing, and every other net kept its wires. The added cells of
+run 36, which differ from run 38's only in the repair rounds, are listed
+below.
 
 .. table:: Cells added by the ECO (run 36)
 
@@ -177,31 +183,30 @@ from run 37's only in the repair round, are listed below.
 5 Hand-off set
 ==============
 
-The hand-off set of release 1.3 takes the ECO's layout. Its own timing
-check, which times the set alone in OpenSTA with the layout flow's SPEF,
-read the top's setup slack as 19.0 ps against the sign-off record's
+The hand-off set of release 1.3 takes the ECO's layout. On run 37 its own
+timing check, which times the set alone in OpenSTA with the layout flow's
+SPEF, read the top's setup slack as 19.0 ps against the sign-off record's
 39.1 ps, 20.2 ps apart where the check allows 2% of the period (16.7 ps),
-and stopped the set there. Both sessions take the same worst path, from
+and stopped the set there. Both sessions took the same worst path, from
 ``u_intake.u_stall_counter.high[4]`` to ``high[14]`` through 16 cells of
 the copied carry logic, with the same clock paths and 45.7 ps of clock
-reconvergence credit against 45.9. The data arrive 17.3 ps later with the
-flow's extraction (1,166.6 against 1,149.3 ps), about 1 ps in each cell,
-so the difference is the two extractions over a long chain of small
-cells. In release 1.2 the worst path was a short one, and the two read
-2.9 ps apart. The item is open (signoff/pending, ``handoff_check``). A
-faster carry path for the new counter, or the sign-off extraction in the
-set, would close it; neither was tried in this release.
+reconvergence credit against 45.9. The data arrived 17.3 ps later with
+the flow's extraction (1,166.6 against 1,149.3 ps), about 1 ps in each
+cell, so the difference was the two extractions over a long chain of
+small cells on many-via wires. In release 1.2 the worst path was a short
+one, and the two read 2.9 ps apart.
 
-The comparisons of the tile views and of the block views with flat
-timing ran on a copy of the same set made from the build of the run 37
-layout, whose files equal the release set's but for the date records of
-the two GDS files. Both passed, with no optimism at any compared endpoint
-or port, and their negative cases failed as they must (integration notes,
-section 4).
+On run 38, whose new paths were repaired to a 45 ps margin (section 3),
+the set read the top's setup as 45.3 ps against the record's 45.7 ps and
+its hold as 5.2 ps against 5.6 ps, and passed. The comparisons of the tile
+views and of the block views with flat timing passed on the same set,
+with no optimism beyond the 2 ps bound at any compared endpoint or port,
+and their negative cases failed as they must (integration notes, section
+4).
 
 6 Not checked here
 ==================
 
-The figures of the whole sign-off are in the sign-off record (section
-10). TT views are not compared with flat timing, and the block views are
+The figures of the whole sign-off are in the sign-off record (sections
+10 and 11). TT views are not compared with flat timing, and the block views are
 not compared with a chip-level flat timing.

@@ -471,9 +471,8 @@ level, ``make signoff SIGNOFF_ARGS="--release -j 6"`` ran the release bars
 at both levels with the own checks, in 84 minutes, and rebuilt nothing.
 The tile failed on the listed mutant item alone, with survivors 1, 5, 6,
 21 and 25, and ``qdec_top_eco`` on levels alone. The record check matched
-every recorded figure at both levels. Release 1.3 is commit da8f90b; the
-later commits change documents, the pending row of the hand-off check and
-the layout picture's target only.
+every recorded figure at both levels. The hand-off check stayed open,
+so the release was made again from run 38 (section 11).
 
 .. code-block:: text
 
@@ -489,3 +488,85 @@ the layout picture's target only.
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF FAIL qdec_top_eco (not signed off): 30 passed; failed: levels
    CLOCKS PASS
+
+
+11 Release 1.3 from run 38
+==========================
+
+Run 38 repairs the ECO's new paths on extracted wires to a 45 ps setup
+margin (run record "Release 1.3: INTAKE_STALLS by ECO", section 3), so
+that the new counter's carry path no longer sets the block's worst slack.
+``make signoff SIGNOFF_ARGS="--record -j 6"`` ran on a fresh clone of
+commit 78f0a71 with an empty build folder, in 121 minutes, with the ECO's
+shift power runs beside it. The tile's DEF and netlists equal those of
+run 26, the released top's those of run 30, and the ECO's those of run 38.
+The tile read SIGNOFF OPEN on the listed mutant item (25 of 30, signoff
+1.6d), and ``qdec_top_eco`` SIGNOFF OPEN on levels, which follows the
+tile.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2496 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN qdec_tile (not signed off): 26 passed; open: mutants
+   PASS  frozen       6 of 6 items passed, 125 s
+   PASS  slack        42 of 42 items passed, 162 s
+   PASS  gatesim      24 of 24 items passed, 1547 s
+   PASS  mutants      3 of 3 items passed, 2390 s
+   PASS  drc          3 of 3 items passed, 3180 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF OPEN qdec_top_eco (not signed off): 29 passed; open: levels
+   CLOCKS PASS
+
+The record changed only at the ECO level, as listed below.
+
+.. table:: Record of ``qdec_top_eco``, runs 37 and 38
+
+   ===============================  ==================  ==================
+   Figure                           Run 37              Run 38
+                                    (record 2eabc66)    (record 78f0a71)
+   ===============================  ==================  ==================
+   Setup slack, SS                  +39.1 ps            +45.7 ps
+   Hold slack, FF                   +5.6 ps             +5.6 ps
+   Cell area                        2,793.85 um2        2,793.89 um2
+   Power, decode-phase peak         35.969 mW           35.969 mW
+   Wire length                      158,579 um          158,590 um
+   ===============================  ==================  ==================
+
+On the same build at commit c24dd26, which holds the record of run 38,
+``make signoff SIGNOFF_ARGS="--release -j 6"`` ran the release bars at
+both levels with the own checks, in 75 minutes, and rebuilt nothing. The
+tile failed on the listed mutant item alone, with survivors 1, 5, 6, 21
+and 25, and ``qdec_top_eco`` on levels alone, with top survivors 11 and
+98 as before. The record check matched every recorded figure at both
+levels. Release 1.3 is commit c24dd26.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1698 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL qdec_tile (not signed off): 27 passed; failed: mutants
+   PASS  frozen       6 of 6 items passed, 103 s
+   PASS  gatesim      24 of 24 items passed, 1164 s
+   PASS  mutants      3 of 3 items passed, 1787 s
+   PASS  drc          3 of 3 items passed, 2536 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL qdec_top_eco (not signed off): 30 passed; failed: levels
+   CLOCKS PASS
+
+``make check-handoff`` ran beside it on the same build, in 54 minutes, and
+passed. The set timed alone read the block's setup as 45.3 ps and hold as
+5.2 ps, 0.4 ps below the record in both, and its manifest was written.
+
+.. code-block:: text
+
+     qdec_top setup                    45.3      45.7     -0.4    16.7  ok
+     qdec_top hold                      5.2       5.6     -0.4    16.7  ok
+   HANDOFF CHECK PASS
+   VIEW AGAINST FLAT PASS
+   BLOCK VIEWS AGAINST FLAT PASS
+   NEGATIVE CASE PASS: the lowered hold arc failed the comparison (1 fault there, 0 elsewhere)
+
