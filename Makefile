@@ -378,151 +378,6 @@ $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.def $(TOP_FINAL)/qdec_top.v &: $
 	$(call picture,$(TOP_FINAL)/qdec_top.def,$(TOP_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
 
 # ----------------------------------------------------------------------------
-# ECO: patched sources and their synthesis
-# ----------------------------------------------------------------------------
-
-# The release's RTL and testbench stay as they are. The ECO's change stands
-# as patches, applied to a copy that the ECO level's synthesis, benches and
-# sign-off read.
-ECO_BUILD   := build/eco
-ECO_STAMPS  := $(ECO_BUILD)/stamps
-ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCES := $(sort $(TOP_RTL) $(TILE_RTL)) $(wildcard rtl/*.sv tb/*.sv)
-ECO_APPLIED := $(ECO_SRC)/applied.txt
-ECO_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_NETLIST := $(ECO_BUILD)/synth/qdec_top.v
-
-.PHONY: eco-src synth-eco
-
-eco-src: $(ECO_APPLIED)
-synth-eco: $(ECO_NETLIST)
-
-$(ECO_STAMPS)/src.sum: FORCE
-	$(call stamp,$(ECO_PATCHES) $(ECO_SOURCES),)
-
-$(ECO_APPLIED): $(ECO_STAMPS)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
-	sha256sum $(ECO_PATCHES) > $@
-
-# Synthesis of the patched RTL with the release's settings, the tile timed
-# by the same view; this netlist is the ECO's reference
-$(ECO_STAMPS)/synth.sum: $(ECO_APPLIED) $(TILE_VIEWS)/qdec_tile.lef FORCE
-	$(call stamp,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_SS), \
-	  $(SYNTH_DONT_USE) $(SLOW_LIBS))
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.sum
-	$(call synthesize,qdec_top,$(ECO_RTL),$(TOP_SDC),$@,$(ECO_BUILD)/synth,$(TOP_TILE_SS),qdec_tile)
-
-# ----------------------------------------------------------------------------
-# ECO: stage on the routed top
-# ----------------------------------------------------------------------------
-
-# The released top's routed database is the start. The stage copies the new
-# registers' cones from the patched synthesis, places and stitches them with
-# every start cell held, repairs them in both modes and routes the touched
-# nets; the flow then extracts the result and writes its GDS.
-ECO_VARIANT := eco
-ECO_RESULTS := $(TOP_BUILD)/results/asap7/qdec_top/$(ECO_VARIANT)
-ECO_REPORTS := $(TOP_BUILD)/reports/asap7/qdec_top/$(ECO_VARIANT)
-ECO_LOGS    := $(TOP_BUILD)/logs/asap7/qdec_top/$(ECO_VARIANT)
-ECO_FINAL   := $(ECO_BUILD)/final
-ECO_CONES   := $(ECO_BUILD)/cones.tcl
-ECO_SDCS    := constraints/qdec_top_func.sdc constraints/qdec_top_flow_shift.sdc constraints/qdec_top_eco_shift.sdc
-ECO_FLOW    := $(TOP_LATE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_THREADS ?= 8
-
-# Stage reports as for the top, the tiles by their margined views
-ECO_SDC           := $(TOP_SDC)
-ECO_SLOW_BLOCKS   := $(TILE_VIEWS)/qdec_tile_ss.lib
-ECO_FAST_BLOCKS   := $(TILE_VIEWS)/qdec_tile_ff.lib
-ECO_REPORT_CLOCKS := $(TOP_REPORT_CLOCKS)
-ECO_REPORT_PINS   := $(TOP_REPORT_PINS)
-
-# Hold margin of the top's own flow, which covers flat timing's loss, and
-# the wider one of the ECO's own nets in the shift mode, where the port
-# budgets' reference register moves with the extraction (5.5 ps seen)
-ECO_HOLD_MARGIN       := 5
-ECO_SHIFT_HOLD_MARGIN := 12
-
-# Setup margin of the round on extracted wires. The layout's extraction
-# reads a long chain of the ECO's cells about 1 ps a cell slower than
-# sign-off's, since their wires climb to M5 and M6 past the start's routing.
-# New paths are therefore repaired to the start's worst slack (48.0 ps at
-# sign-off, 36.6 ps in this session), so that none of them sets the block's.
-ECO_SETUP_MARGIN := 45
-
-# New loads allowed on one leaf net of the clock trees and the scan enable
-ECO_LEAF_SINKS := 6
-
-# Read data word of the new register, and the spine chains
-ECO_READ_REGISTER := u_ahb_regs.status_intake_stalls
-ECO_READ_WORD     := 10
-
-.PHONY: cones-eco stage-eco final-eco
-
-cones-eco: $(ECO_CONES)
-stage-eco: $(ECO_RESULTS)/6_1_fill.odb
-final-eco: $(ECO_FINAL)/qdec_top.gds
-
-$(ECO_STAMPS)/cones.sum: $(ECO_NETLIST) $(TOP_FINAL)/qdec_top.v FORCE
-	$(call stamp,$(ECO_NETLIST) $(TOP_FINAL)/qdec_top.v scripts/eco_cones.py $(TOP_TILE_SS),$(SLOW_LIBS))
-
-$(ECO_CONES): $(ECO_STAMPS)/cones.sum
-	python3 scripts/eco_cones.py --patched $(ECO_NETLIST) --start $(TOP_FINAL)/qdec_top.v \
-	  --libs $(SLOW_LIBS) $(TOP_TILE_SS) --out $@ --report $(ECO_BUILD)/cones.txt
-
-$(ECO_STAMPS)/stage.sum: $(ECO_CONES) $(TOP_FINAL)/qdec_top.gds FORCE
-	$(call stamp,$(ECO_CONES) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(ECO_SDCS) \
-	  flow/scripts/eco_top.tcl flow/scripts/eco_shift_hold.tcl constraints/qdec_top_shift.sdc \
-	  flow/scripts/layer_rc.tcl tools/eco_repair.tcl $(TILE_VIEWS)/qdec_tile_ss.lib $(TILE_VIEWS)/qdec_tile_ff.lib, \
-	  $(SLOW_LIBS) $(FAST_LIBS) $(LAYOUT_DONT_USE) $(ECO_READ_REGISTER) $(ECO_READ_WORD) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_LEAF_SINKS) $(ECO_THREADS))
-
-# The tiles are timed by the margined views that sign-off reads
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/stage.sum
-	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef ECO_EDITS=$(ECO_CONES) \
-	ECO_RESULT_DB=$(ECO_RESULTS)/6_0_eco.odb ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SLOW_LIBS='$(SLOW_LIBS) $(TILE_VIEWS)/qdec_tile_ss.lib' \
-	ECO_FAST_LIBS='$(FAST_LIBS) $(TILE_VIEWS)/qdec_tile_ff.lib' \
-	ECO_SDC='$(ECO_SDCS)' LAYER_PARASITICS_FILE=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_READ_REGISTER=$(ECO_READ_REGISTER) ECO_READ_WORD=$(ECO_READ_WORD) \
-	ECO_SCAN_IN_PORTS='scan_in[32] scan_in[33]' ECO_SCAN_SYNC_FIRST='*_sync.meta*' \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS) ECO_DONT_USE='$(LAYOUT_DONT_USE)' \
-	ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R' \
-	ECO_REPORTS=$(ECO_REPORTS) ECO_REPORT=$(ECO_REPORTS)/eco.txt ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	ECO_REPAIR_TCL=tools/eco_repair.tcl \
-	$(LAYOUT_SCRIPT) flow/scripts/eco_top.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1
-	ECO_IN_DB=$(ECO_RESULTS)/6_0_eco.odb ECO_RESULT_DB=$@.new ECO_SHIFT_SDC=constraints/qdec_top_shift.sdc \
-	ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
-	ECO_FAST_LIBS='$(FAST_LIBS) $(TILE_VIEWS)/qdec_tile_ff.lib' ECO_DONT_USE='$(LAYOUT_DONT_USE)' \
-	ECO_REPAIR_TCL=tools/eco_repair.tcl LAYER_PARASITICS_FILE=flow/scripts/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(ECO_THREADS) ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	ECO_FILL_CELLS='FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R' \
-	ECO_REPORTS=$(ECO_REPORTS) ECO_REPORT=$(ECO_REPORTS)/eco.txt \
-	$(LAYOUT_SCRIPT) flow/scripts/eco_shift_hold.tcl > $(ECO_LOGS)/6_0_eco_shift.log 2>&1
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	mv $@.new $@
-
-$(ECO_STAMPS)/final.sum: $(ECO_RESULTS)/6_1_fill.odb FORCE
-	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(TOP_CONFIG) $(TILE_FINAL)/qdec_tile.gds,$(SLOW_LIBS) $(FAST_LIBS))
-
-# Extraction, the GDS with the tile's merged in, and the files of the level
-$(ECO_FINAL)/qdec_top.gds $(ECO_FINAL)/qdec_top.def $(ECO_FINAL)/qdec_top.v &: $(ECO_STAMPS)/final.sum
-	$(ECO_FLOW) do-6_final.sdc do-6_report
-	$(ECO_FLOW) do-gds
-	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/qdec_top.def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/qdec_top.v
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/qdec_top.gds
-	$(call stage_report,ECO,6_final,$(ECO_RESULTS)/6_final.spef,6_0_* 6_report,routed)
-	$(call picture,$(ECO_FINAL)/qdec_top.def,$(ECO_FINAL)/qdec_top.png,$(TILE_VIEWS)/qdec_tile.lef)
-
-# ----------------------------------------------------------------------------
 # Top: views and the hand-off set
 # ----------------------------------------------------------------------------
 
@@ -537,66 +392,44 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 
 # Stand-alone constraints of each mode, then abstract and timing views of the
 # routed top, a session a corner and mode, with the tiles timed by their own
-# view of the same corner and mode
-TOP_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_top,$(mode)))
-TOP_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-                   $(TOP_VIEWS)/$(call view_file,qdec_top,$(mode),$(corner))))
+# view of the same corner and mode: as characterized, then with the boundary
+# margins that the block's flat timing calls for (integration notes,
+# section 4)
+TOP_CHARACTERIZED := $(TOP_VIEWS)/characterized
+TOP_VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(call handoff_sources,qdec_top,$(mode)))
+TOP_VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+                       $(TOP_VIEWS)/$(call view_file,qdec_top,$(mode),$(corner))))
+block_margins      = python3 scripts/view_margins.py --level block --mode $(2) --corner $(3) \
+	$(TOP_CHARACTERIZED)/$(call view_file,qdec_top,$(2),$(3)) $(1)/$(call view_file,qdec_top,$(2),$(3)) \
+	>> $(TOP_VIEWS)/margins.log
 
 $(TOP_STAMPS)/views.sum: $(TOP_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
-	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl, \
-	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
-
-$(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
-	@mkdir -p $(TOP_VIEWS)
-	$(foreach mode,$(VIEW_MODES), \
-	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(TOP_VIEWS)) &&)) true
-	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
-	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
-
-# ECO: views of the top after the ECO, as characterized, then with the
-# boundary margins that the block's flat timing calls for (integration
-# notes, section 4)
-ECO_VIEWS         := $(ECO_BUILD)/views
-ECO_CHARACTERIZED := $(ECO_VIEWS)/characterized
-ECO_VIEW_LIBS     := $(subst $(TOP_VIEWS),$(ECO_VIEWS),$(TOP_VIEW_LIBS))
-block_margins      = python3 scripts/view_margins.py --level block --mode $(2) --corner $(3) \
-	$(ECO_CHARACTERIZED)/$(call view_file,qdec_top,$(2),$(3)) $(1)/$(call view_file,qdec_top,$(2),$(3)) \
-	>> $(ECO_VIEWS)/margins.log
-
-.PHONY: views-eco
-
-views-eco: $(ECO_VIEWS)/qdec_top.lef
-
-$(ECO_STAMPS)/views.sum: $(ECO_FINAL)/qdec_top.def $(TILE_VIEWS)/qdec_tile.lef FORCE
-	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(TOP_VIEW_SDCS) $(TILE_VIEW_LIBS) \
 	  flow/scripts/handoff_sdc.tcl flow/scripts/block_views.tcl flow/scripts/top_lef.tcl scripts/view_margins.py, \
 	  $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
-$(ECO_VIEWS)/qdec_top.lef: $(ECO_STAMPS)/views.sum
-	@mkdir -p $(ECO_VIEWS) $(ECO_CHARACTERIZED)
+$(TOP_VIEWS)/qdec_top.lef: $(TOP_STAMPS)/views.sum
+	@mkdir -p $(TOP_VIEWS) $(TOP_CHARACTERIZED)
 	$(foreach mode,$(VIEW_MODES), \
-	$(call handoff_sdc,ECO,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
+	$(call handoff_sdc,TOP,qdec_top,$(mode),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),ss)) &&) true
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_view,ECO,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(ECO_CHARACTERIZED)) &&)) true
-	rm -f $(ECO_VIEWS)/margins.log
+	$(call block_view,TOP,qdec_top,$(mode),$(corner),$(TILE_VIEWS)/$(call view_file,qdec_tile,$(mode),$(corner)),$(TOP_CHARACTERIZED)) &&)) true
+	rm -f $(TOP_VIEWS)/margins.log
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	$(call block_margins,$(ECO_VIEWS),$(mode),$(corner)) &&)) true
-	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$@ \
-	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(ECO_VIEWS)/lef.log 2>&1
+	$(call block_margins,$(TOP_VIEWS),$(mode),$(corner)) &&)) true
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	$(LAYOUT_SCRIPT) flow/scripts/top_lef.tcl > $(TOP_VIEWS)/lef.log 2>&1
 
-# Files for chip integration, with the top after the ECO. The extracted
+# Files for chip integration. The extracted
 # parasitics are renamed after their level; everything else keeps its name.
 # The table of clock arrivals gathers the pins that the constraints count
 # from.
 HANDOFF_COPIES   := $(TILE_FINAL)/qdec_tile.gds $(TILE_FINAL)/qdec_tile.v $(TILE_VIEWS)/qdec_tile.lef \
                     $(TILE_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode).sdc) \
-                    $(ECO_FINAL)/qdec_top.gds $(ECO_FINAL)/qdec_top.v $(ECO_VIEWS)/qdec_top.lef \
-                    $(ECO_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/qdec_top_$(mode).sdc)
+                    $(TOP_FINAL)/qdec_top.gds $(TOP_FINAL)/qdec_top.v $(TOP_VIEWS)/qdec_top.lef \
+                    $(TOP_VIEW_LIBS) $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode).sdc)
 HANDOFF_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/qdec_tile_$(mode)_arrival.csv) \
-                    $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/qdec_top_$(mode)_arrival.csv)
+                    $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/qdec_top_$(mode)_arrival.csv)
 HANDOFF_TABLE    := qdec_clock_arrival.csv
 HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(HANDOFF_TABLE)
 
@@ -604,7 +437,7 @@ HANDOFF_NAMES    := $(notdir $(HANDOFF_COPIES)) qdec_tile.spef qdec_top.spef $(H
 # held to the sign-off record; --negative breaks a copy that must fail
 HANDOFF_CHECK := build/handoff_check
 CHECK_JOBS    ?= 3
-check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv --top-record qdec_top_eco \
+check_handoff  = python3 scripts/check_handoff.py --set $(HANDOFF_DIR) --record runs/signoff.csv \
                  --work $(HANDOFF_CHECK) --jobs $(CHECK_JOBS) \
                  --ss-libs $(SLOW_LIBS) --tt-libs $(TYPICAL_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
@@ -622,8 +455,8 @@ compare_block_views = python3 scripts/compare_block_views.py --set $(HANDOFF_DIR
                       --ss-libs $(SLOW_LIBS) --ff-libs $(FAST_LIBS) $(1)
 
 $(HANDOFF_STAMP): $(TILE_FINAL)/qdec_tile.gds $(TILE_VIEWS)/qdec_tile.lef \
-                  $(ECO_FINAL)/qdec_top.gds $(ECO_VIEWS)/qdec_top.lef FORCE
-	$(call stamp,$(HANDOFF_COPIES) $(HANDOFF_ARRIVALS) $(TILE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.spef \
+                  $(TOP_FINAL)/qdec_top.gds $(TOP_VIEWS)/qdec_top.lef FORCE
+	$(call stamp,$(HANDOFF_COPIES) $(HANDOFF_ARRIVALS) $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef \
 	  scripts/check_handoff.py runs/signoff.csv,$(HANDOFF_NAMES))
 
 # The manifest is written only once the set passes its check
@@ -632,7 +465,7 @@ $(HANDOFF_DIR)/MANIFEST.sha256: $(HANDOFF_STAMP)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_tile.spef
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/qdec_top.spef
 	awk 'FNR > 1 || NR == 1' $(HANDOFF_ARRIVALS) > $(HANDOFF_DIR)/$(HANDOFF_TABLE)
 	$(call check_handoff)
 	cd $(HANDOFF_DIR) && sha256sum $(sort $(HANDOFF_NAMES)) > $(@F)
@@ -680,12 +513,11 @@ define picture
 	> $(basename $(2)).log 2>&1
 endef
 
-# Small copies of the routed pictures for the documents, committed; the top
-# is that of the release, after the ECO
+# Small copies of the routed pictures for the documents, committed
 .PHONY: doc-pictures
 
-doc-pictures: $(ECO_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
-	convert $(ECO_FINAL)/qdec_top.png -resize 800x -colors 64 -strip doc/images/qdec_top_routed.png
+doc-pictures: $(TOP_FINAL)/qdec_top.gds $(TILE_FINAL)/qdec_tile.gds
+	convert $(TOP_FINAL)/qdec_top.png -resize 800x -colors 64 -strip doc/images/qdec_top_routed.png
 	convert $(TILE_FINAL)/qdec_tile.png -resize 500x -colors 64 -strip doc/images/qdec_tile_routed.png
 
 # Drop maps of the shift power runs at SS and the top's grid, committed. The
@@ -760,7 +592,7 @@ SIGNOFF        ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LEVEL_LEFS     := $(TECH_LEF) $(CELL_LEFS)
 
-.PHONY: function-tile function-top function-eco early-tile early-top early-eco check-floorplan check-placed \
+.PHONY: function-tile function-top early-tile early-top check-floorplan check-placed \
         check-routed ci
 
 # Each partial run has a folder of its own, since a run empties its folder
@@ -774,10 +606,6 @@ function-tile:
 function-top:
 	$(SIGNOFF) run signoff/qdec_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_TOP_CORES) \
 	  --out build/function/qdec_top
-
-function-eco: $(ECO_APPLIED)
-	$(SIGNOFF) run signoff/qdec_top_eco.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_TOP_CORES) \
-	  --out build/function/qdec_top_eco
 
 # A workload of W + 1 rounds a patch has no round whose eight busy spans
 # lie in the steady window, so the bench must fail on tile 0's missing
@@ -795,9 +623,6 @@ early-tile: $(TILE_PLACED)
 early-top: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/qdec_top.toml --early $(TOP_PLACED)
 
-early-eco: $(ECO_FINAL)/qdec_top.def
-	$(SIGNOFF) run signoff/qdec_top_eco.toml --early $(ECO_FINAL)/qdec_top.def
-
 # The tile's utilization counts its clock tree and repair buffers, so the
 # tile is judged routed
 check-floorplan: $(TILE_FINAL)/qdec_tile.def $(TOP_PLACED)
@@ -809,12 +634,10 @@ check-placed: $(TILE_PLACED) $(TOP_PLACED)
 	python3 scripts/check_placed_timing.py qdec_top $(TOP_BUILD)/place_timing.txt signoff/pending
 
 # Landing checks, in the order of their cost
-check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds $(ECO_FINAL)/qdec_top.gds
+check-routed: $(TILE_FINAL)/qdec_tile.gds $(TOP_FINAL)/qdec_top.gds
 	python3 scripts/check_stage.py --level qdec_tile --stage 6_final --reports $(TILE_BUILD)/stages \
 	  --pending signoff/pending --routed --utilization-band 67 70
 	python3 scripts/check_stage.py --level qdec_top --stage 6_final --reports $(TOP_BUILD)/stages \
-	  --pending signoff/pending --routed
-	python3 scripts/check_stage.py --level qdec_top_eco --stage 6_final --reports $(ECO_BUILD)/stages \
 	  --pending signoff/pending --routed
 
 # ----------------------------------------------------------------------------
@@ -859,27 +682,6 @@ check-clocks: $(FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
 	python3 scripts/check_clocks.py --flat $(CLOCKS_BUILD) --pending signoff/pending \
 	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(TOP_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
 
-# Own checks of the ECO's layout: the floorplan and scan check on its DEF,
-# and flat timing and the clock targets with the tiles' routed netlists, at
-# SS and FF in both modes. The scan shift and four-state reset checks stand
-# in tools/dft.mk.
-ECO_CLOCKS_BUILD   := $(ECO_BUILD)/clocks
-ECO_FLAT_SUMMARIES := $(subst $(CLOCKS_BUILD),$(ECO_CLOCKS_BUILD),$(FLAT_SUMMARIES))
-
-.PHONY: check-floorplan-eco check-clocks-eco check-eco
-
-$(ECO_CLOCKS_BUILD)/flat_%.txt: $(FLAT_INPUTS) $(ECO_FINAL)/qdec_top.gds
-	$(call flat_session,$(ECO_FINAL)/qdec_top.v,$(ECO_RESULTS)/6_final.spef)
-
-check-floorplan-eco: $(ECO_FINAL)/qdec_top.def
-	python3 scripts/check_floorplan.py --level qdec_top --def $(ECO_FINAL)/qdec_top.def --lef $(LEVEL_LEFS) $(TILE_VIEWS)/qdec_tile.lef
-
-check-clocks-eco: $(ECO_FLAT_SUMMARIES) $(TILE_VIEWS)/qdec_tile.lef
-	python3 scripts/check_clocks.py --flat $(ECO_CLOCKS_BUILD) --pending signoff/pending \
-	  --tile-def $(TILE_FINAL)/qdec_tile.def --top-def $(ECO_FINAL)/qdec_top.def --lef $(CLOCK_LEFS)
-
-check-eco: check-floorplan-eco check-clocks-eco check-scan-eco check-reset-eco equiv-eco
-
 # Own proofs of the tile's surviving mutants, and their broken forms, each
 # of which must end in a trace
 .PHONY: mutant-proof mutant-proof-broken
@@ -890,42 +692,38 @@ mutant-proof:
 mutant-proof-broken:
 	scripts/mutant_proof.sh build/mutant_proof_broken --broken
 
-# Whole sign-off of the release: the tile, then the top after the ECO, whose
-# start is the released top rebuilt, then the project's own checks. Flat
-# timing and the clock targets run whatever the verdicts, so that a failed
-# level still leaves their figures; the target fails if any fails. Not part
-# of CI; SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off of both levels, tile first, then the project's own checks.
+# Flat timing and the clock targets run whatever the verdicts, so that a
+# failed level still leaves their figures; the target fails if any fails.
+# Not part of CI; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
-signoff: final-tile views-tile final-eco check-scan-tile check-scan-eco check-reset-eco equiv-tile equiv-eco \
-         check-floorplan-eco mutant-proof
+signoff: final-tile views-tile final-top check-scan-tile check-scan-top check-reset-x equiv-tile equiv-top \
+         check-floorplan mutant-proof
 	$(SIGNOFF) run signoff/qdec_tile.toml $(SIGNOFF_ARGS); tile=$$?; \
-	$(SIGNOFF) run signoff/qdec_top_eco.toml $(SIGNOFF_ARGS); top=$$?; \
-	$(MAKE) -j4 check-clocks-eco; clocks=$$?; \
-	echo "signoff exit status: tile $$tile, top after the ECO $$top, clocks $$clocks"; \
+	$(SIGNOFF) run signoff/qdec_top.toml $(SIGNOFF_ARGS); top=$$?; \
+	$(MAKE) -j4 check-clocks; clocks=$$?; \
+	echo "signoff exit status: tile $$tile, top $$top, clocks $$clocks"; \
 	test $$tile -eq 0 && test $$top -eq 0 && test $$clocks -eq 0
 
-# Landing checks. The model check runs beside the tile's layout, and the
-# tile's function checks start once it is routed, because the mutant check
-# reads the built netlists to set mutants aside. The tile's mutant check
-# holds the critical path, so it takes most of the cores. The released top
-# is carried through its flow only, as the ECO's start. The top's function
-# checks run once, on the patched copy, and the checks of the routed top
-# are those of the ECO's layout.
-LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-eco check-scan-tile \
-                 check-scan-eco check-reset-eco check-floorplan-eco early-tile early-top early-eco \
-                 check-clocks-eco mutant-proof
+# Landing checks. The model check runs beside the tile's layout, and each
+# level's function checks start once that level is routed, because the
+# mutant check reads the built netlists to set mutants aside. The tile's
+# mutant check holds the critical path, so it takes most of the cores. The
+# checks of the routed levels start once the block is routed.
+LAYOUT_CHECKS := check-floorplan check-placed check-routed equiv-tile equiv-top check-scan-tile \
+                 check-scan-top check-reset-x early-tile early-top check-clocks mutant-proof
 
 CI_TILE_CORES   ?= 8
 CI_TOP_CORES    ?= 4
 CI_LAYOUT_JOBS  ?= 3
 
-.PHONY: ci-function ci-layout ci-function-tile ci-function-top ci-function-eco
+.PHONY: ci-function ci-layout ci-function-tile ci-function-top
 
 ci:
-	$(MAKE) -j5 model check-bench-window ci-function-tile ci-function-eco ci-layout
+	$(MAKE) -j5 model check-bench-window ci-function-tile ci-function-top ci-layout
 
 ci-function-tile: final-tile
 	$(MAKE) function-tile FUNCTION_TILE_CORES=$(CI_TILE_CORES)
@@ -933,10 +731,7 @@ ci-function-tile: final-tile
 ci-function-top: final-top
 	$(MAKE) function-top FUNCTION_TOP_CORES=$(CI_TOP_CORES)
 
-ci-function-eco: final-eco
-	$(MAKE) function-eco FUNCTION_TOP_CORES=$(CI_TOP_CORES)
-
-ci-layout: final-eco
+ci-layout: final-top
 	$(MAKE) -j$(CI_LAYOUT_JOBS) $(LAYOUT_CHECKS)
 
 # Both function runs at once, outside CI

@@ -40,7 +40,8 @@ module qdec_ahb_regs
   input  logic [31:0]        snapshot_rounds_in,
   input  logic [31:0]        snapshot_messages_out,
   input  logic [31:0]        snapshot_malformed,
-  input  logic [31:0]        snapshot_dropped
+  input  logic [31:0]        snapshot_dropped,
+  input  logic [31:0]        snapshot_intake_stalls
 );
 
   // Register offsets, word address
@@ -54,6 +55,7 @@ module qdec_ahb_regs
   localparam logic [9:0]  ADDR_MESSAGES_OUT = 10'h007;
   localparam logic [9:0]  ADDR_MALFORMED    = 10'h008;
   localparam logic [9:0]  ADDR_DROPPED      = 10'h009;
+  localparam logic [9:0]  ADDR_STALLS       = 10'h00A;
 
   localparam logic [31:0] BLOCK_ID          = 32'h5144_4543;
   localparam logic [7:0]  CTRL_RESET        = 8'hFF;
@@ -93,6 +95,7 @@ module qdec_ahb_regs
   logic [31:0]            status_messages_out;
   logic [31:0]            status_malformed;
   logic [31:0]            status_dropped;
+  logic [31:0]            status_intake_stalls;
   logic                   config_loaded;
 
   assign hreadyout = 1'b1;
@@ -192,6 +195,7 @@ module qdec_ahb_regs
       status_messages_out <= '0;
       status_malformed    <= '0;
       status_dropped      <= '0;
+      status_intake_stalls <= '0;
     end else if (status_capture) begin
       status_flush_busy   <= snapshot_flush_busy;
       status_enable       <= snapshot_enable;
@@ -201,6 +205,7 @@ module qdec_ahb_regs
       status_messages_out <= snapshot_messages_out;
       status_malformed    <= snapshot_malformed;
       status_dropped      <= snapshot_dropped;
+      status_intake_stalls <= snapshot_intake_stalls;
     end
   end
 
@@ -221,6 +226,7 @@ module qdec_ahb_regs
       ADDR_MESSAGES_OUT: read_value = status_messages_out;
       ADDR_MALFORMED:    read_value = status_malformed;
       ADDR_DROPPED:      read_value = status_dropped;
+      ADDR_STALLS:       read_value = status_intake_stalls;
       default:           read_value = 32'd0;
     endcase
   end

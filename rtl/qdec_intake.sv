@@ -35,7 +35,8 @@ module qdec_intake
   output logic [PATCHES-1:0]            flush_busy,
   output logic [31:0]                   rounds_in,
   output logic [31:0]                   malformed,
-  output logic [31:0]                   dropped
+  output logic [31:0]                   dropped,
+  output logic [31:0]                   intake_stalls
 );
 
   localparam int                 COLUMNS        = 4;
@@ -113,12 +114,16 @@ module qdec_intake
   logic [PATCHES-1:0]               credit_return;
 
   // Status towards the centre
+  logic                             stall_armed;
+  logic                             stall_event;
   logic                             round_event_head;
   logic                             drop_event_head;
   logic [1:0]                       malformed_event_head;
+  logic                             stall_event_head;
   logic                             round_event_mid;
   logic                             drop_event_mid;
   logic [1:0]                       malformed_event_mid;
+  logic                             stall_event_mid;
   logic                             counter_clear;
   logic [PATCHES-1:0]               head_flush_mid;
   logic [PATCHES-1:0]               outer_status;
@@ -386,6 +391,22 @@ module qdec_intake
   assign credit_return = return_chain[0];
 
   // -------------------------------------------------------------------------
+  // Intake stalls
+  // -------------------------------------------------------------------------
+
+  // Stalls count only once the port has shown ready after a core reset, so
+  // that the wait for the first configuration is never counted.
+  assign stall_event = syn_valid & ~ready_q & stall_armed;
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[0]) begin
+      stall_armed <= 1'b0;
+    end else if (ready_q) begin
+      stall_armed <= 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Status towards the centre
   // -------------------------------------------------------------------------
 
@@ -393,9 +414,11 @@ module qdec_intake
     round_event_head     <= round_event;
     drop_event_head      <= drop_event;
     malformed_event_head <= malformed_event;
+    stall_event_head     <= stall_event;
     round_event_mid      <= round_event_head;
     drop_event_mid       <= drop_event_head;
     malformed_event_mid  <= malformed_event_head;
+    stall_event_mid      <= stall_event_head;
     head_flush_mid       <= flush_pending | marker_outstanding;
     outer_status         <= slot_status & OUTER_PATCHES;
   end
@@ -445,6 +468,13 @@ module qdec_intake
     .clear     (counter_clear),
     .increment ({1'b0, drop_event_mid}),
     .count     (dropped)
+  );
+
+  qdec_event_counter u_stall_counter (
+    .clk       (clk),
+    .clear     (counter_clear),
+    .increment ({1'b0, stall_event_mid}),
+    .count     (intake_stalls)
   );
 
 endmodule

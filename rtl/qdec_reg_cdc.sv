@@ -28,6 +28,7 @@ module qdec_reg_cdc
   output logic [31:0]        snapshot_messages_out,
   output logic [31:0]        snapshot_malformed,
   output logic [31:0]        snapshot_dropped,
+  output logic [31:0]        snapshot_intake_stalls,
 
   // Core side
   input  logic               core_clk,
@@ -42,7 +43,8 @@ module qdec_reg_cdc
   input  logic [31:0]        rounds_in,
   input  logic [31:0]        messages_out,
   input  logic [31:0]        malformed,
-  input  logic [31:0]        dropped
+  input  logic [31:0]        dropped,
+  input  logic [31:0]        intake_stalls
 );
 
   localparam int DRAIN_CYCLES = 4;
@@ -199,6 +201,7 @@ module qdec_reg_cdc
       snapshot_messages_out <= messages_out;
       snapshot_malformed    <= malformed;
       snapshot_dropped      <= dropped;
+      snapshot_intake_stalls <= intake_stalls;
     end
   end
 

@@ -109,6 +109,7 @@ module qdec_top
   logic [31:0]                     messages_out;
   logic [31:0]                     malformed;
   logic [31:0]                     dropped;
+  logic [31:0]                     intake_stalls;
 
   // Fabric side of the crossings
   logic                            config_request;
@@ -129,6 +130,7 @@ module qdec_top
   logic [31:0]                     snapshot_messages_out;
   logic [31:0]                     snapshot_malformed;
   logic [31:0]                     snapshot_dropped;
+  logic [31:0]                     snapshot_intake_stalls;
 
   // -------------------------------------------------------------------------
   // Clocks and resets
@@ -211,7 +213,8 @@ module qdec_top
     .flush_busy    (flush_busy),
     .rounds_in     (rounds_in),
     .malformed     (malformed),
-    .dropped       (dropped)
+    .dropped       (dropped),
+    .intake_stalls (intake_stalls)
   );
 
   // -------------------------------------------------------------------------
@@ -299,7 +302,8 @@ module qdec_top
     .snapshot_rounds_in    (snapshot_rounds_in),
     .snapshot_messages_out (snapshot_messages_out),
     .snapshot_malformed    (snapshot_malformed),
-    .snapshot_dropped      (snapshot_dropped)
+    .snapshot_dropped      (snapshot_dropped),
+    .snapshot_intake_stalls (snapshot_intake_stalls)
   );
 
   qdec_reg_cdc u_reg_cdc (
@@ -323,6 +327,7 @@ module qdec_top
     .snapshot_messages_out (snapshot_messages_out),
     .snapshot_malformed    (snapshot_malformed),
     .snapshot_dropped      (snapshot_dropped),
+    .snapshot_intake_stalls (snapshot_intake_stalls),
     .core_clk              (core_tree_clk),
     .centre_rst_n          (centre_rst_n),
     .patch_enable          (patch_enable),
@@ -335,7 +340,8 @@ module qdec_top
     .rounds_in             (rounds_in),
     .messages_out          (messages_out),
     .malformed             (malformed),
-    .dropped               (dropped)
+    .dropped               (dropped),
+    .intake_stalls         (intake_stalls)
   );
 
   // -------------------------------------------------------------------------
