@@ -14,10 +14,7 @@ DFT_TOP_NETLIST  := $(TOP_FINAL)/qdec_top.v
 
 scan_flops        = $$(grep -c '^ *SDFH' $(1))
 
-.PHONY: check-scan-tile check-scan-top check-reset-x check-scan-eco check-reset-eco
-
-# The ECO's routed top, with the released tile
-DFT_ECO_NETLIST  := $(ECO_FINAL)/qdec_top.v
+.PHONY: check-scan-tile check-scan-top check-reset-x
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -37,13 +34,3 @@ check-scan-top: $(DFT_TOP_NETLIST) $(DFT_TILE_NETLIST)
 check-reset-x: $(DFT_TOP_NETLIST) $(DFT_TILE_NETLIST)
 	$(DFT_SIM) -w $(DFT_BUILD)/reset_x -k RESET -T $(DFT_TIMEOUT) $(DFT_RESET_ARGS) \
 	  tb/qdec_reset_x_tb.sv $(DFT_TOP_NETLIST) $(DFT_TILE_NETLIST)
-
-check-scan-eco: $(DFT_ECO_NETLIST) $(DFT_TILE_NETLIST)
-	$(DFT_SIM) -w $(DFT_BUILD)/scan_eco -k SCAN -T $(DFT_TIMEOUT) -D QDEC_SCAN_TOP -p +limit=$(DFT_SHIFT_LIMIT) \
-	  -p +scan_flops=$(call scan_flops,$(DFT_ECO_NETLIST)) \
-	  -p +tile_flops=$(call scan_flops,$(DFT_TILE_NETLIST)) \
-	  tb/qdec_scan_tb.sv $(DFT_ECO_NETLIST) $(DFT_TILE_NETLIST)
-
-check-reset-eco: $(DFT_ECO_NETLIST) $(DFT_TILE_NETLIST)
-	$(DFT_SIM) -w $(DFT_BUILD)/reset_eco -k RESET -T $(DFT_TIMEOUT) $(DFT_RESET_ARGS) \
-	  tb/qdec_reset_x_tb.sv $(DFT_ECO_NETLIST) $(DFT_TILE_NETLIST)

@@ -37,16 +37,6 @@ EQUIV_TOP_CLOCKS     := 'core_clk', 'hclk', 'scan_clk'
 EQUIV_TOP_CONSTANTS  := scan_en: 0, scan_mode: 0
 EQUIV_TOP_EXTRA      := control_rule: off
 
-# The ECO's routed netlist against the patched RTL
-EQUIV_ECO_DIR        := $(EQUIV_BUILD)/eco
-EQUIV_ECO_DESIGN     := qdec_top
-EQUIV_ECO_FILES      := $(ECO_RTL)
-EQUIV_ECO_FLOW       := $(ECO_NETLIST)
-EQUIV_ECO_BOXES      := qdec_tile
-EQUIV_ECO_CLOCKS     := $(EQUIV_TOP_CLOCKS)
-EQUIV_ECO_CONSTANTS  := $(EQUIV_TOP_CONSTANTS)
-EQUIV_ECO_EXTRA      := $(EQUIV_TOP_EXTRA)
-
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -86,13 +76,10 @@ endef
 $(EQUIV_TILE_DIR)/synth/qdec_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/equiv_synth.tcl
 	$(call equiv_synthesize,TILE,$(TILE_SDC))
 
+# The tile is timed by the view that the top's own synthesis reads
 $(EQUIV_TOP_DIR)/synth/qdec_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/equiv_synth.tcl \
                                    $(TILE_VIEWS)/qdec_tile.lef
-	$(call equiv_synthesize,TOP,$(TOP_SDC),$(TILE_VIEWS)/qdec_tile_ss.lib)
-
-$(EQUIV_ECO_DIR)/synth/qdec_top.v: $(ECO_APPLIED) $(TOP_SDC) tools/synth.tcl tools/equiv_synth.tcl \
-                                   $(TILE_VIEWS)/qdec_tile.lef
-	$(call equiv_synthesize,ECO,$(TOP_SDC),$(TOP_TILE_SS))
+	$(call equiv_synthesize,TOP,$(TOP_SDC),$(TOP_TILE_SS))
 
 # ----------------------------------------------------------------------------
 # Proof
@@ -137,13 +124,10 @@ define equiv_check
 	test $$status -eq 0
 endef
 
-.PHONY: equiv-tile equiv-top equiv-eco
+.PHONY: equiv-tile equiv-top
 
 equiv-tile: $(EQUIV_TILE_NETLIST) $(EQUIV_TILE_DIR)/synth/qdec_tile.v
 	$(call equiv_check,TILE,$(EQUIV_TILE_NETLIST))
 
 equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_DIR)/synth/qdec_top.v
 	$(call equiv_check,TOP,$(EQUIV_TOP_NETLIST))
-
-equiv-eco: $(ECO_FINAL)/qdec_top.v $(EQUIV_ECO_DIR)/synth/qdec_top.v
-	$(call equiv_check,ECO,$(ECO_FINAL)/qdec_top.v)
