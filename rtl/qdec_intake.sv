@@ -60,12 +60,14 @@ module qdec_intake
   logic [NODES-1:0]                 front_data;
   logic [2:0]                       front_patch;
   logic                             front_last;
+  logic                             front_enabled;
+  logic [PATCHES-1:0]               front_flush;
   logic                             skid_valid;
   logic                             skid_valid_next;
   logic [NODES-1:0]                 skid_data;
   logic [2:0]                       skid_patch;
   logic                             skid_last;
-  logic [1:0]                       buffered;
+  logic [PATCHES-1:0]               skid_flush;
 
   // Head state
   logic [PATCHES-1:0]               credit;
@@ -75,14 +77,15 @@ module qdec_intake
   logic                             held_enabled;
   logic [PATCHES-1:0]               flush_pending;
   logic [PATCHES-1:0]               marker_outstanding;
-  logic [1:0]                       barrier;
+  logic [PATCHES-1:0]               flush_to_front;
+  logic [PATCHES-1:0]               flush_to_skid;
+  logic [PATCHES-1:0]               flush_released;
 
   // Head decisions
   logic [PATCHES-1:0]               marker_ready;
   logic                             marker_send;
   logic [2:0]                       marker_patch;
   logic [PATCHES-1:0]               marker_sent;
-  logic                             front_enabled;
   logic                             front_credit;
   logic                             handle_beat;
   logic                             held_match;
@@ -165,7 +168,6 @@ module qdec_intake
   assign accept          = syn_valid & ready_q;
   assign front_free      = ~front_valid | head_take;
   assign skid_valid_next = (skid_valid | accept) & ~front_free;
-  assign buffered        = {1'b0, front_valid} + {1'b0, skid_valid};
   assign syn_ready       = ready_q;
 
   always_ff @(posedge clk) begin
@@ -182,15 +184,18 @@ module qdec_intake
     end
   end
 
+  // The enable bit is taken once, as the beat is loaded into the head
   always_ff @(posedge clk) begin
     if (front_free & skid_valid) begin
-      front_data  <= skid_data;
-      front_patch <= skid_patch;
-      front_last  <= skid_last;
+      front_data    <= skid_data;
+      front_patch   <= skid_patch;
+      front_last    <= skid_last;
+      front_enabled <= enable_head[skid_patch];
     end else if (front_free & accept) begin
-      front_data  <= syn_data;
-      front_patch <= syn_patch;
-      front_last  <= syn_last;
+      front_data    <= syn_data;
+      front_patch   <= syn_patch;
+      front_last    <= syn_last;
+      front_enabled <= enable_head[syn_patch];
     end
     if (accept & ~front_free) begin
       skid_data  <= syn_data;
@@ -218,13 +223,37 @@ module qdec_intake
     end
   end
 
-  // The barrier holds markers back until every beat that the port accepted
-  // before the flush arrived has left the skid buffer.
-  assign marker_send = (barrier == 2'd0) & (|marker_ready);
+  // A flush command follows the newest beat then buffered, and becomes
+  // pending when that beat leaves the head. A pending flush goes before any
+  // later first beat of its patch, so each flush keeps its own place among
+  // the patch's rounds.
+  assign flush_to_skid  = skid_valid ? flush_head : '0;
+  assign flush_to_front = (front_valid & ~skid_valid) ? flush_head : '0;
+  assign flush_released = (~front_valid & ~skid_valid) ? flush_head :
+                          head_take ? (front_flush | flush_to_front) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[0]) begin
+      front_flush <= '0;
+      skid_flush  <= '0;
+    end else begin
+      if (front_free) begin
+        front_flush <= skid_valid ? (skid_flush | flush_to_skid) : '0;
+      end else begin
+        front_flush <= front_flush | flush_to_front;
+      end
+      if (front_free) begin
+        skid_flush <= '0;
+      end else begin
+        skid_flush <= skid_flush | flush_to_skid;
+      end
+    end
+  end
+
+  assign marker_send = |marker_ready;
 
   // Beat classification. A first beat goes on the bus at once and the head
   // keeps only its patch, so the port never waits for the second beat.
-  assign front_enabled = enable_head[front_patch];
   assign front_credit  = credit[front_patch];
   assign handle_beat   = front_valid & ~marker_send;
   assign held_match    = held_valid & front_last & (front_patch == held_patch);
@@ -232,7 +261,7 @@ module qdec_intake
   assign drop_held     = handle_beat & held_valid & ~held_match;
   assign opens         = handle_beat & ~held_match & ~front_last;
   assign stray         = handle_beat & ~held_match & front_last;
-  assign open_ok       = opens & (front_credit | ~front_enabled);
+  assign open_ok       = opens & ((front_credit & ~flush_pending[front_patch]) | ~front_enabled);
   assign head_take     = completes | stray | open_ok;
   assign forward_beat  = (completes & held_enabled) | (open_ok & front_enabled);
 
@@ -253,20 +282,14 @@ module qdec_intake
       held_valid         <= 1'b0;
       flush_pending      <= '0;
       marker_outstanding <= '0;
-      barrier            <= 2'd0;
     end else begin
       credit             <= (credit & ~consume) | credit_return;
-      flush_pending      <= (flush_pending & ~marker_sent) | flush_head;
+      flush_pending      <= (flush_pending & ~marker_sent) | flush_released;
       marker_outstanding <= (marker_outstanding & ~credit_return) | marker_sent;
       if (open_ok) begin
         held_valid <= 1'b1;
       end else if (completes | drop_held) begin
         held_valid <= 1'b0;
-      end
-      if (|flush_head) begin
-        barrier <= buffered - {1'b0, head_take};
-      end else if (head_take & (barrier != 2'd0)) begin
-        barrier <= barrier - 2'd1;
       end
     end
   end
@@ -419,7 +442,7 @@ module qdec_intake
     drop_event_mid       <= drop_event_head;
     malformed_event_mid  <= malformed_event_head;
     stall_event_mid      <= stall_event_head;
-    head_flush_mid       <= flush_pending | marker_outstanding;
+    head_flush_mid       <= flush_pending | marker_outstanding | front_flush | skid_flush;
     outer_status         <= slot_status & OUTER_PATCHES;
   end
 

@@ -17,6 +17,7 @@ module qdec_reset_sync (
   logic [1:0] centre_sync;
   logic [1:0] west_sync;
   logic [1:0] east_sync;
+  logic       test_clear_n;
   logic       released;
   logic [4:0] stretch_count;
   logic       stretch_done;
@@ -41,23 +42,27 @@ module qdec_reset_sync (
   // Test drives the reset straight from its pin
   assign released = scan_mode ? core_rst_n : centre_sync[1];
 
-  // The stream ports sit two columns from the centre, so each end has its own
-  // synchronizer. Its output holds syn_ready and corr_valid low from the
-  // assertion on, before the registered reset reaches the ends, and releases
-  // them while that reset still holds the logic behind them.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The stream ports sit two columns from the centre, so each end samples
+  // core_rst_n in a synchronizer of its own. Its output drops syn_ready and
+  // corr_valid at a clock edge, before the registered reset reaches the logic
+  // behind them, and releases them while that reset still holds it.
+  // In test mode core_rst_n clears both stages at once, so the outputs are
+  // already low when scan_mode falls.
+  assign test_clear_n = core_rst_n | ~scan_mode;
+
+  always_ff @(posedge clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
       west_sync <= 2'b00;
     end else begin
-      west_sync <= {west_sync[0], 1'b1};
+      west_sync <= {west_sync[0], core_rst_n};
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
       east_sync <= 2'b00;
     end else begin
-      east_sync <= {east_sync[0], 1'b1};
+      east_sync <= {east_sync[0], core_rst_n};
     end
   end
 
