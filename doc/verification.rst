@@ -28,8 +28,10 @@ step has moved for 12,000 core cycles.
 
 Every run checks the following, whatever else it does:
 
-* Every correction message equals the model's next message for its patch,
-  bit for bit, and no message is missing or extra.
+* Every correction message equals the next expected message for its
+  patch, bit for bit, and no message is missing or extra. The messages are
+  the model's, or the testbench's own for rounds that it forms itself
+  (section 3.2).
 * A message is four beats of one patch, ``corr_last`` is set on the fourth
   only, and bits 242 to 255 are 0.
 * No message for round k leaves before round k + W - 1 of its patch has
@@ -37,9 +39,14 @@ Every run checks the following, whatever else it does:
   message.
 * The design holds a correction beat while ``corr_ready`` is low, and the
   testbench holds its syndrome beat while ``syn_ready`` is low.
+* ``syn_ready`` and ``corr_valid`` change only at rising ``core_clk``
+  edges outside test mode. After a core reset is asserted they read low
+  from the second rising edge on, or from the third when the assertion lies
+  within 50 ps of an edge (the testbench's setup and hold window), until 32
+  cycles after the release. After power-up they may be unknown until that
+  edge.
 * ``syn_ready``, ``corr_valid``, ``hreadyout`` and ``hresp`` are never
-  unknown after reset, and ``syn_ready`` and ``corr_valid`` stay low from a
-  core reset until 32 cycles after its release.
+  unknown after reset.
 * ``hreadyout`` is high and ``hresp`` is OKAY in every transfer.
 * At the end, after every patch has been flushed and ``FLUSH`` reads 0,
   ``STATUS`` shows an idle, loaded core, and the counters equal the
@@ -53,7 +60,8 @@ Every run checks the following, whatever else it does:
 ======
 
 The runs are listed below. Rounds are sent in the order of the case file,
-except where a run paces them.
+except where a run paces them. The case ``own`` stands for rounds that the
+testbench forms itself (section 3.2).
 
 .. table:: Runs of the testbench
 
@@ -96,13 +104,14 @@ except where a run paces them.
                                rest back to back. Flushed patches whose last raw bits are 0
                                are in their reset state, so no reset is needed between the
                                cases.
-   ``malformed``   traffic     Spare bits set, a lone last beat, a first beat followed by a
-                               beat of another patch, by a last beat of another patch and by a
+   ``malformed``   traffic,    Spare bits set, a lone last beat, a first beat followed by a
+                   own         beat of another patch, by a last beat of another patch and by a
                                round of its own patch. Then ``corr_ready`` low until the next
                                round of one patch waits in its slot, and a round for that
                                patch while it is disabled, with the waiting round's X half
                                inverted. ``MALFORMED`` and ``DROPPED`` counts, expected stream
-                               unchanged.
+                               unchanged. Then a patch disabled while its round waits at the
+                               intake head (section 3.2).
    ``ahb``         short,      ``ID``, reset values, ignored address bits, narrow transfers,
                    traffic     unmapped addresses, read-only registers, back-to-back transfers
                                with reads right after writes, ``IDLE`` and ``BUSY`` transfers,
@@ -111,10 +120,12 @@ except where a run paces them.
                                given W + 2 rounds and 0 for each given W - 1, then 1 for all,
                                and 0 for all once the case has drained.
    ``reset_core``  traffic,    Core reset of 4 cycles in mid-traffic: messages before it match
-                   short       the model, AHB transfers continue and ``CTRL`` keeps its value,
-                               a ``CTRL`` write and a syndrome beat in the first cycle after
+                   short,      the model, AHB transfers continue and ``CTRL`` keeps its value,
+                   own         a ``CTRL`` write and a syndrome beat in the first cycle after
                                the release, then the short case exactly. A second core reset
                                with rounds in idle tiles' windows, then the short case again.
+                               Then two core resets with both streams moving, 100 ps before
+                               an edge and 0.4 periods after one (section 3.2).
    ``reset_ahb``   traffic,    AHB reset of 2 cycles in mid-traffic while the core runs an
                    short       older ``CTRL``: the traffic completes exactly, a write during
                                the reset is ignored, registers read their reset values,
@@ -126,18 +137,25 @@ except where a run paces them.
                                with their start swept over 36 core cycles after a ``CTRL``
                                write. Each time ``CTRL``, ``FLUSH`` and ``STATUS`` read their
                                reset values and every patch takes a round. Then the short case.
-   ``flush``       overload    ``corr_ready`` held low, so that each patch's last round waits in
-                               the intake when its flush is written. ``FLUSH`` reads 1 until
+   ``flush``       overload,   ``corr_ready`` held low, so that each patch's last round waits in
+                   own         the intake when its flush is written. ``FLUSH`` reads 1 until
                                the stream is released, and every round still gives exactly one
-                               message.
+                               message. Then a round that follows its patch's flush into the
+                               port, with a second flush of patch 7 and then of the same patch
+                               (section 3.2).
    ``shift``       short       ``scan_mode`` and ``scan_en`` high for each of the eight
-                               ``scan_session`` values with random inputs: ``hreadyout`` high
-                               and every other functional output low. Then both resets and the
-                               short case. Correction beats between the fall of ``scan_mode``
-                               and the resets are not judged, since test mode leaves every
-                               register undefined until then.
-                               With ``+shift_session=N`` it holds one session for the power
-                               runs (Cumnock-QDEC shift sessions, section 2).
+                               ``scan_session`` values in turn with random inputs:
+                               ``hreadyout`` high and every other functional output low. After
+                               each session both resets are asserted while ``scan_mode`` is 1,
+                               ``scan_mode`` falls 20 ns later, and the core reset is held for
+                               4 to 5 more cycles. From the fall of ``scan_mode`` on, every
+                               correction beat and every cycle of ``syn_ready`` is judged.
+                               ``CTRL``, ``FLUSH``, ``STATUS`` and the counters then read their
+                               reset values, with no tile busy and no beat sent. The short case
+                               follows the last session. With ``+shift_session=N`` it holds one
+                               session for the power runs (Cumnock-QDEC shift sessions,
+                               section 2), and the core reset is asserted 16 shift cycles
+                               before ``scan_mode`` falls.
    ==============  ==========  ===============================================================
 
 The workload run presents the rounds of all eight patches in the same
@@ -227,6 +245,55 @@ that ``hresetn`` does not clear failed ``reset_ahb``. Counting accepted
 beats failed ``workload``, counting each stall twice failed the reads
 during stalls, and the register also read at 0x02C failed ``ahb``. The
 32-bit wrap and reads during a core reset are not exercised.
+
+3.2 Stream rules
+----------------
+
+Three runs check rules of the streams with rounds that the testbench forms
+itself, so that it predicts their messages without the model. A quiet round
+repeats the last raw bits of its patch and holds no event. A misread inverts
+the raw bit of X node 0 for one round, and the next round reads it back.
+Decoded with empty flush layers above it, the misread pairs with the node's
+boundary edge of the lower index (``corr_x[0]``), and so does the round that
+reads it back. Decoded with that round above it, the two pair in time and
+both messages are 0. The corrections cancel either way, so the residual is
+clean. The checks are listed below, with rounds numbered from 0 in each
+patch and W = 10.
+
+.. table:: Checks of the stream rules
+
+   ==============  ================================================================
+   Run             Check
+   ==============  ================================================================
+   ``flush``       Patches 4 and 2 send 9 quiet rounds each with ``corr_ready``
+                   high, which then stays low until the last step. Round 9 of
+                   patch 2 puts its message at the output end, and rounds 9 to 11
+                   of patch 4 fill its staging slot, its tile's output register
+                   and its intake slot, with the misread in round 11. ``FLUSH``
+                   bit 4 is written, 400 ns later the port takes round 12, which
+                   reads the misread back, and ``syn_ready`` must then be low.
+                   50 ns later ``FLUSH`` bit 7 is written, and ``corr_ready``
+                   rises 2,000 cycles later. The messages of rounds 0 to 11 must
+                   leave with the flush, round 11's with the boundary edge, and
+                   round 12's, with the boundary edge, only after the final
+                   flush. The same is then run with ``FLUSH`` bit 4 written the
+                   second time, which must give a second flush after round 12.
+   ``malformed``   One patch sends 9 quiet rounds with ``corr_ready`` high, then
+                   8 more back to back with it low, the misread in round 12. The
+                   port must take rounds 9 to 13 and hold round 14 for 6,000
+                   cycles, and the patch is then disabled. ``corr_ready`` rises
+                   2,000 cycles later. Round 13 reached the intake head before
+                   the write and must be decoded: 14 messages of 0, ``ROUNDS_IN``
+                   14 and ``DROPPED`` 3 (rounds 14 to 16, of random raw bits).
+   ``reset_core``  Patch 0 sends W quiet rounds with ``corr_ready`` low, so that a
+                   message waits at the port. In one cycle ``corr_ready`` rises,
+                   a first beat of patch 1 is offered and ``core_rst_n`` falls,
+                   100 ps before the next edge, and in a second reset 0.4
+                   periods after an edge. ``syn_ready`` and ``corr_valid`` must
+                   read 1 just after the assertion and after the first edge,
+                   while the second beat is offered, and 0 after the second
+                   edge.
+   ==============  ================================================================
 
 4 Random start state
 ====================

@@ -22,6 +22,12 @@ module qdec_tb;
   localparam int QUIET_LIMIT  = 12000;
   localparam int RESET_HOLD   = 32;
 
+  // The core reset reaches syn_ready and corr_valid at the second core_clk
+  // edge after its assertion, or the third when it lands this close to an
+  // edge (the setup and hold window)
+  localparam int  RESET_EDGES     = 2;
+  localparam real RESET_WINDOW_NS = 0.05;
+
   // A stall cycle reaches INTAKE_STALLS this many cycles after the port,
   // and the bench keeps this many cycles of its own count
   localparam int STALL_LATENCY = 3;
@@ -226,6 +232,9 @@ module qdec_tb;
   // Clocks
   // =========================================================================
 
+  // Time of the last rising edge, set before any process sees the edge
+  real rise_ns = -1.0;
+
   initial begin : core_clock_source
     longint edge_count;
     edge_count = 0;
@@ -233,6 +242,8 @@ module qdec_tb;
     forever begin
       edge_count++;
       #(0.5 * core_period * real'(edge_count) - $realtime);
+      if (!core_clk)
+        rise_ns = $realtime;
       core_clk = ~core_clk;
     end
   end
@@ -362,6 +373,20 @@ module qdec_tb;
     return result;
   endfunction
 
+  // Lower boundary edge of an X node, which a lone root there toggles
+  function automatic int x_boundary_qubit(int node);
+    int touches;
+    for (int q = 0; q < qubit_count; q++)
+      if (x_stabilizer[node][q]) begin
+        touches = 0;
+        for (int n = 0; n < node_count; n++)
+          touches += int'(x_stabilizer[n][q]);
+        if (touches == 1)
+          return q;
+      end
+    return -1;
+  endfunction
+
   // =========================================================================
   // Case files
   // =========================================================================
@@ -377,6 +402,7 @@ module qdec_tb;
   int           first_flush   [PATCHES];
   int           expect_index  [PATCHES][MAX_ENTRIES];
   int           expect_total  [PATCHES];
+  int           expect_used   = 0;
   logic [241:0] error_flips   [PATCHES];
 
   // With +workload_rounds=N the workload drives only the first N rounds of
@@ -442,6 +468,7 @@ module qdec_tb;
       expect_total[patch]++;
       expect_lines++;
     end
+    expect_used = expect_lines + 1;
 
     // Accumulated data errors
     for (int i = 0; i < PATCHES; i++) begin
@@ -509,6 +536,38 @@ module qdec_tb;
     first_flush_ns  = -1.0;
     logical_errors  = 0;
   endtask
+
+  // A case whose rounds the test sends itself and whose messages it
+  // predicts. The raw bits of the last rounds stay, so that a round that
+  // repeats them holds no event.
+  task automatic begin_direct(input string name);
+    logic [59:0] raw_x [PATCHES];
+    logic [59:0] raw_z [PATCHES];
+    raw_x = last_raw_x;
+    raw_z = last_raw_z;
+    case_name   = name;
+    entry_total = 0;
+    round_total = 0;
+    expect_used = 0;
+    for (int p = 0; p < PATCHES; p++) begin
+      patch_entries[p] = 0;
+      patch_rounds[p]  = 0;
+      first_flush[p]   = -1;
+      expect_total[p]  = 0;
+      error_flips[p]   = '0;
+    end
+    begin_case();
+    last_raw_x = raw_x;
+    last_raw_z = raw_z;
+    $display("CASE %s", name);
+  endtask
+
+  function automatic void expect_message(int patch, logic [255:0] word);
+    expect_line[expect_used] = {8'h00, 8'(patch), word};
+    expect_index[patch][expect_total[patch]] = expect_used;
+    expect_total[patch]++;
+    expect_used++;
+  endfunction
 
   function automatic string bit_name(int position);
     if (position < QUBITS)
@@ -580,7 +639,8 @@ module qdec_tb;
   bit           core_checks_on   = 1'b0;
   bit           ahb_checks_on    = 1'b0;
   bit           shift_checks_on  = 1'b0;
-  bit           stream_undefined = 1'b0;
+  longint       reset_edges      = NEVER;
+  int           reset_quiet_edge = RESET_EDGES;
   int           beat_index       = 0;
   logic [255:0] message_word     = '0;
   logic [2:0]   message_patch    = '0;
@@ -610,23 +670,55 @@ module qdec_tb;
     last_progress = cycle;
   endtask
 
+  // Core reset assertion, timed against the last rising edge
+  always @(negedge core_rst_n) begin : reset_assertion
+    real next_rise;
+    next_rise   = (rise_ns < 0.0) ? 0.5 * core_period : rise_ns + core_period;
+    reset_edges = 0;
+    if (next_rise - $realtime < RESET_WINDOW_NS || (rise_ns >= 0.0 && $realtime - rise_ns < RESET_WINDOW_NS))
+      reset_quiet_edge = RESET_EDGES + 1;
+    else
+      reset_quiet_edge = RESET_EDGES;
+  end
+
+  // Stream outputs change only at rising core_clk edges outside test mode
+  always @(syn_ready or corr_valid) begin : port_edges
+    if ($realtime > 0.0 && scan_mode === 1'b0 && $realtime != rise_ns) begin
+      if (rise_ns < 0.0)
+        fail($sformatf("syn_ready %b corr_valid %b changed before the first rising core_clk edge",
+                       syn_ready, corr_valid));
+      else
+        fail($sformatf("syn_ready %b corr_valid %b changed %0.3f ns after a rising core_clk edge",
+                       syn_ready, corr_valid, $realtime - rise_ns));
+    end
+  end
+
   always @(posedge core_clk) begin : port_monitor
     cycle = cycle + 1;
 
-    // Reset window
+    // Reset window. The values read at an edge are those that the edge
+    // before left, so both outputs read low from the edge after the quiet
+    // one. After power-up they are unknown until then.
     if (core_rst_n !== 1'b1)
       release_cycles = 0;
     else if (release_cycles < NEVER)
       release_cycles = release_cycles + 1;
+    if (reset_edges < NEVER) begin
+      reset_edges = reset_edges + 1;
+      if (reset_edges > reset_quiet_edge)
+        core_checks_on = 1'b1;
+    end
 
     if (core_checks_on) begin
       if ($isunknown(syn_ready) || $isunknown(corr_valid))
         fail($sformatf("syn_ready %b or corr_valid %b is unknown", syn_ready, corr_valid));
-      if (core_rst_n !== 1'b1 || release_cycles <= RESET_HOLD) begin
+      if (reset_edges > reset_quiet_edge && (core_rst_n !== 1'b1 || release_cycles <= RESET_HOLD)) begin
         if (syn_ready !== 1'b0)
-          fail($sformatf("syn_ready is high %0d cycles after the core reset", release_cycles));
+          fail($sformatf("syn_ready is high %0d edges after the core reset assertion, %0d cycles after its release",
+                         reset_edges - 1, release_cycles));
         if (corr_valid !== 1'b0)
-          fail($sformatf("corr_valid is high %0d cycles after the core reset", release_cycles));
+          fail($sformatf("corr_valid is high %0d edges after the core reset assertion, %0d cycles after its release",
+                         reset_edges - 1, release_cycles));
       end
     end
 
@@ -636,8 +728,7 @@ module qdec_tb;
         else fail("syndrome source changed a beat that was not taken");
 
     // Design holds its beat
-    if (last_corr_valid === 1'b1 && !last_corr_ready && core_rst_n === 1'b1 && last_core_rst_n === 1'b1 &&
-        !stream_undefined)
+    if (last_corr_valid === 1'b1 && !last_corr_ready && core_rst_n === 1'b1 && last_core_rst_n === 1'b1)
       assert (corr_valid === 1'b1 && {corr_patch, corr_last, corr_data} === last_corr_beat)
         else fail("correction beat changed or was withdrawn while corr_ready was low");
 
@@ -658,7 +749,7 @@ module qdec_tb;
       clear_prior_base   = 0;
       clear_open         = 1'b0;
       clear_settle_cycle = 0;
-    end else if (stall_reset_seen && !scan_mode && !stream_undefined) begin
+    end else if (stall_reset_seen && !scan_mode) begin
       if (stall_armed && syn_valid && syn_ready !== 1'b1)
         stall_total = stall_total + 1;
       if (syn_ready === 1'b1)
@@ -670,10 +761,8 @@ module qdec_tb;
     end
     stall_history[int'(cycle % STALL_HISTORY)] = stall_total;
 
-    // Correction beats. Test mode leaves every register undefined until both
-    // resets have been applied (interface, section 7), so beats sent between
-    // the fall of scan_mode and the reset are not judged.
-    if (core_rst_n !== 1'b1 || stream_undefined) begin
+    // Correction beats
+    if (core_rst_n !== 1'b1) begin
       beat_index = 0;
     end else if (corr_valid === 1'b1 && corr_ready) begin
       progress();
@@ -1163,6 +1252,12 @@ module qdec_tb;
     driver_patch = -1;
   endtask
 
+  // A round that repeats the patch's last raw bits, with X node 0 inverted
+  // when toggle is set
+  task automatic send_quiet(input int patch, input bit toggle = 1'b0);
+    send_round(patch, last_raw_x[patch] ^ 60'(toggle), last_raw_z[patch]);
+  endtask
+
   task automatic send_malformed(input int kind, input int patch);
     bit taken;
     int other;
@@ -1329,14 +1424,8 @@ module qdec_tb;
     wait_core_ready(2000.0);
   endtask
 
-  // Port checks start once each reset has been seen
-  initial begin : core_check_enable
-    wait (setup_done);
-    wait (core_rst_n === 1'b0);
-    @(posedge core_clk);
-    core_checks_on = 1'b1;
-  end
-
+  // AHB checks start once the AHB reset has been seen, core checks once the
+  // core reset has reached the stream ports (port monitor)
   initial begin : ahb_check_enable
     wait (setup_done);
     wait (hresetn === 1'b0);
@@ -1387,11 +1476,10 @@ module qdec_tb;
     ahb_acquire();
     @(posedge core_clk);
     #(core_period * phase);
-    start            = $realtime;
-    core_rst_n       = 1'b0;
-    hresetn          = 1'b0;
-    stream_undefined = 1'b0;
-    driver_abort     = 1'b1;
+    start        = $realtime;
+    core_rst_n   = 1'b0;
+    hresetn      = 1'b0;
+    driver_abort = 1'b1;
     fork
       begin
         #(core_period * 4.0);
@@ -1863,6 +1951,55 @@ module qdec_tb;
       end
     join
     finish_case(1'b0);
+
+    test_enable_at_head(disabled);
+  endtask
+
+  // Enable bit read when a round's first beat reaches the intake head. With
+  // the correction stream held, rounds 9 to 12 of a patch fill the output
+  // end, its staging slot, its tile's output register and its intake slot,
+  // and round 13 waits at the head. The patch is disabled long after, which
+  // must drop only rounds 14 to 16, still outside the port. Round 12
+  // misreads X node 0 and round 13 reads it back, so that both messages are
+  // zero only when round 13 is decoded.
+  task automatic test_enable_at_head(input int patch);
+    ahb_write(REG_CLEAR, 32'h1);
+    wait_ns(200.0);
+    begin_direct("enable_at_head");
+    for (int k = 0; k < WINDOW + 4; k++)
+      expect_message(patch, '0);
+
+    ready_mode = READY_HIGH;
+    direct_start();
+    for (int k = 0; k < WINDOW - 1; k++)
+      send_quiet(patch);
+    ready_mode = READY_LOW;
+    fork
+      for (int k = WINDOW - 1; k < WINDOW + 7; k++) begin
+        if (k < WINDOW + 4)
+          send_quiet(patch, k == WINDOW + 2 || k == WINDOW + 3);
+        else
+          send_round(patch, 60'(random_beat()), 60'(random_beat()));
+      end
+      begin
+        while (rounds_taken[patch] < WINDOW + 4)
+          @(posedge core_clk);
+        repeat (6000) @(posedge core_clk);
+        progress();
+        if (rounds_taken[patch] != WINDOW + 4 || syn_valid !== 1'b1 || syn_ready !== 1'b0)
+          fail($sformatf("patch %0d has %0d rounds taken with syn_valid %b syn_ready %b, expected %0d and the next held",
+                         patch, rounds_taken[patch], syn_valid, syn_ready, WINDOW + 4));
+        ahb_write(REG_CTRL, CTRL_RESET & ~(32'h1 << patch));
+        core_enable[patch] = 1'b0;
+        repeat (2000) @(posedge core_clk);
+        progress();
+        ready_mode = READY_HIGH;
+      end
+    join
+    ahb_write(REG_CTRL, CTRL_RESET);
+    wait_config_loaded();
+    core_enable[patch] = 1'b1;
+    finish_case(1'b0);
   endtask
 
   task automatic test_ahb();
@@ -2018,6 +2155,66 @@ module qdec_tb;
                      status[STATUS_TILE_BUSY +: PATCHES], what, expected));
   endtask
 
+  // Core reset with both streams moving. A message waits on a held stream,
+  // corr_ready rises and a first beat is offered, and core_rst_n falls in
+  // the same cycle, after_edge ns past a rising edge. Both outputs hold
+  // until the next edge, stay high after it, and are low after the one
+  // following.
+  task automatic reset_at_ports(input real after_edge);
+    int waited;
+
+    begin_case();
+    ready_mode = READY_LOW;
+    direct_start();
+    for (int k = 0; k < WINDOW; k++)
+      send_quiet(0);
+    waited = 0;
+    while ((corr_valid !== 1'b1 || syn_ready !== 1'b1) && waited < 2 * DECODE_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    @(posedge core_clk);
+    ready_mode = READY_HIGH;
+    #(core_drive);
+    syn_valid = 1'b1;
+    syn_patch = 3'd1;
+    syn_last  = 1'b0;
+    syn_data  = random_beat();
+    #(after_edge - core_drive);
+    if (syn_valid !== 1'b1 || syn_ready !== 1'b1 || corr_valid !== 1'b1 || corr_ready !== 1'b1)
+      fail($sformatf("core reset %0.3f ns after an edge: syn_valid %b syn_ready %b corr_valid %b corr_ready %b, expected all high",
+                     after_edge, syn_valid, syn_ready, corr_valid, corr_ready));
+    core_rst_n   = 1'b0;
+    driver_abort = 1'b1;
+    fork
+      begin
+        #(core_period * 4.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(0.001);
+        judge_reset_ports(after_edge, 1'b1, "1 ps after the assertion");
+        @(posedge core_clk);
+        #(core_drive);
+        syn_last = 1'b1;
+        judge_reset_ports(after_edge, 1'b1, "after the first edge");
+        @(posedge core_clk);
+        #(core_drive);
+        source_idle();
+        judge_reset_ports(after_edge, 1'b0, "after the second edge");
+      end
+    join
+    progress();
+    wait_core_ready(2000.0);
+  endtask
+
+  function automatic void judge_reset_ports(real after_edge, logic expected, string when);
+    if (syn_ready !== expected || corr_valid !== expected)
+      fail($sformatf("core reset %0.3f ns after an edge: syn_ready %b corr_valid %b %s, expected %b",
+                     after_edge, syn_ready, corr_valid, when, expected));
+  endfunction
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [31:0] status;
@@ -2103,6 +2300,10 @@ module qdec_tb;
     core_enable = 8'hFF;
     core_reset_pulse(4);
     wait_core_ready(2000.0);
+
+    // Core reset 100 ps before an edge and well after one
+    reset_at_ports(core_period - 0.1);
+    reset_at_ports(0.4 * core_period);
     run_case("short", PACE_BURST, 1'b0);
   endtask
 
@@ -2315,6 +2516,110 @@ module qdec_tb;
       end
     join
     finish_case(1'b0);
+
+    test_flush_order(1'b0);
+    test_flush_order(1'b1);
+  endtask
+
+  // Test mode ends with both resets asserted while scan_mode is still high,
+  // and the core reset held for 4 core cycles after scan_mode falls. Both
+  // stream outputs must then stay low from the fall of scan_mode, and every
+  // beat from then on is judged.
+  task automatic leave_test_mode(input bit shift_clear);
+    ahb_acquire();
+    core_rst_n   = 1'b0;
+    hresetn      = 1'b0;
+    driver_abort = 1'b1;
+
+    // A held session leaves random data in every register of its tiles and
+    // of the spine, which the shift clock clears under the core reset
+    if (shift_clear)
+      repeat (16) @(posedge scan_clk);
+    wait_ns(20.0);
+    scan_mode = 1'b0;
+
+    fork
+      begin
+        #(core_period * (4.0 + random_fraction()));
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        #(hclk_drive);
+        hresetn        = 1'b1;
+        ahb_release_ns = $realtime;
+      end
+    join
+    flush_pending = '0;
+    patch_blocked = '0;
+    core_enable   = 8'hFF;
+    ahb_release();
+    progress();
+  endtask
+
+  // Flush order at the intake head. With the correction stream held, one
+  // patch fills its staging slot, its tile's output register and its intake
+  // slot, so that its flush waits at the head for the patch's credit, and a
+  // round R of the patch follows the flush into the port. A second flush is
+  // then written, of patch 7, which has nothing pending, or of the same
+  // patch. The round before R misreads X node 0 and R reads it back. With
+  // the first flush between them, each pairs with the node's boundary edge
+  // and R's message waits for the next flush. With R loaded first, the two
+  // pair in time and both messages are zero.
+  task automatic test_flush_order(input bit same_patch);
+    int           patch;
+    int           other;
+    logic [255:0] edge_word;
+
+    patch = 4;
+    other = 2;
+    edge_word = '0;
+    edge_word[x_boundary_qubit(0)] = 1'b1;
+    ahb_write(REG_CLEAR, 32'h1);
+    wait_ns(200.0);
+    begin_direct(same_patch ? "flush_twice" : "flush_other");
+    for (int k = 0; k < WINDOW; k++)
+      expect_message(other, '0);
+    for (int k = 0; k < WINDOW + 1; k++)
+      expect_message(patch, '0);
+    expect_message(patch, edge_word);
+    expect_message(patch, edge_word);
+
+    // Full windows, then the stream held: a message of the other patch takes
+    // the output end, and three more rounds fill the patch's path
+    ready_mode = READY_HIGH;
+    direct_start();
+    for (int k = 0; k < WINDOW - 1; k++) begin
+      send_quiet(patch);
+      send_quiet(other);
+    end
+    ready_mode = READY_LOW;
+    send_quiet(other);
+    while (corr_valid !== 1'b1 || corr_patch !== 3'(other))
+      @(posedge core_clk);
+    #(core_drive);
+    send_quiet(patch);
+    send_quiet(patch);
+    send_quiet(patch, 1'b1);
+
+    // The flush, round R behind it, and the second flush
+    request_flush(8'(1 << patch));
+    while (!flush_pending[patch])
+      @(posedge hclk);
+    wait_ns(400.0);
+    @(posedge core_clk);
+    #(core_drive);
+    send_quiet(patch, 1'b1);
+    wait_ns(50.0);
+    request_flush(same_patch ? 8'(1 << patch) : 8'h80);
+    while (flush_request != '0)
+      @(posedge hclk);
+    if (syn_ready !== 1'b0)
+      fail($sformatf("syn_ready is %b with a round of patch %0d behind its flush", syn_ready, patch));
+    repeat (2000) @(posedge core_clk);
+    progress();
+    ready_mode = READY_HIGH;
+    finish_case(1'b0);
   endtask
 
   task automatic test_shift();
@@ -2333,13 +2638,12 @@ module qdec_tb;
     sessions = (held_session < 0) ? 8 : 1;
     cycles   = (held_session < 0) ? 16 : fill_cycles + window_cycles;
 
-    scan_mode        = 1'b1;
-    stream_undefined = 1'b1;
-    wait_ns(20.0);
-    scan_en = 1'b1;
-    shift_checks_on = 1'b1;
     for (int session = 0; session < sessions; session++) begin
-      scan_session = (held_session < 0) ? 3'(session) : 3'(held_session);
+      scan_mode = 1'b1;
+      wait_ns(20.0);
+      scan_en         = 1'b1;
+      shift_checks_on = 1'b1;
+      scan_session    = (held_session < 0) ? 3'(session) : 3'(held_session);
       for (int i = 0; i < cycles; i++) begin
         @(posedge scan_clk);
         if (held_session >= 0 && i == fill_cycles)
@@ -2361,28 +2665,27 @@ module qdec_tb;
           progress();
       end
       progress();
-    end
-    if (held_session >= 0) begin
-      @(posedge scan_clk);
-      $display("FIGURE shift_end_ns %0d", longint'($realtime));
-    end
-    shift_checks_on = 1'b0;
-    source_idle();
-    hsel    = 1'b0;
-    htrans  = TRANS_IDLE;
-    scan_en = 1'b0;
+      if (held_session >= 0) begin
+        @(posedge scan_clk);
+        $display("FIGURE shift_end_ns %0d", longint'($realtime));
+      end
+      shift_checks_on = 1'b0;
+      source_idle();
+      hsel    = 1'b0;
+      htrans  = TRANS_IDLE;
+      scan_en = 1'b0;
 
-    // A held session leaves random data in every register of its tiles and
-    // of the spine, which could send a message once scan_mode falls. The core
-    // reset is asserted first, so that the shift clock clears that state.
-    if (held_session >= 0) begin
-      core_rst_n = 1'b0;
-      repeat (16) @(posedge scan_clk);
+      // Out of test mode: no beat, round or busy tile until the stream is used
+      leave_test_mode(held_session >= 0);
+      check_after_reset($sformatf("after shift session %0d", scan_session));
+      begin_case();
+      wait_ns(100.0);
+      expect_register(REG_STATUS, 32'h0000_0300, 32'h00FF_03FF,
+                      $sformatf("STATUS after shift session %0d", scan_session));
+      check_counters();
+      if (beat_index != 0)
+        fail($sformatf("%0d correction beats of a message after shift session %0d", beat_index, scan_session));
     end
-    wait_ns(20.0);
-    scan_mode = 1'b0;
-    both_reset_pulse(random_fraction());
-    check_after_reset("after shift");
     run_case("short", PACE_BURST, 1'b0);
   endtask
 
