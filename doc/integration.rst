@@ -492,8 +492,10 @@ and the correction outputs 10 fF, since that stream crosses the die.
 the pin with no hold check, and it must stay low for at least 4
 ``core_clk`` cycles. ``hresetn`` must stay low for at least 2 ``hclk``
 cycles and be released with ``hclk`` (Cumnock-QDEC specification,
-section 5.3). ``scan_mode`` and
-``scan_session`` are static.
+section 5.3). ``scan_mode`` and ``scan_session`` are static. To leave test
+mode, both resets are asserted while ``scan_mode`` is 1, and ``core_rst_n``
+is held low for at least 4 ``core_clk`` cycles after ``scan_mode`` falls
+(Cumnock-QDEC interface, section 7).
 
 6 Hand-off check
 ================

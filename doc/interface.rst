@@ -100,9 +100,14 @@ A malformed round is handled beat by beat, and each dropped beat adds one to
 A round for a patch whose enable bit (``CTRL.PATCH_ENABLE``) is 0 is taken
 from the stream and dropped, and adds one to ``DROPPED``. It changes no
 other round, not even one that waits in the patch's slot. The bit is read
-when the round's first beat reaches the head of the intake, behind the
-port's skid buffer, so a change of ``CTRL`` can still drop a round whose
-beats the port has already accepted.
+once, when the round's first beat is loaded into the head of the intake,
+behind the port's skid buffer. A first beat is loaded at the edge at which
+the port accepts it, or, when the head still holds the beat before it, at
+most 8 ``core_clk`` cycles later, one for each flush that the head sends
+first. Only behind a malformed first beat can it wait longer, for as long
+as that beat waits for its patch's slot. A change of ``CTRL`` can therefore
+drop a round whose beats the port has already accepted, but never one whose
+first beat has reached the head.
 
 3.3 Correction message
 ----------------------
@@ -125,10 +130,14 @@ interleaved with another.
 The message for round k of a patch leaves after round k + W - 1 of that
 patch has been taken, where W is ``WINDOW_ROUNDS``. Each patch takes a round
 every 1,200 cycles with no stall, while the correction stream is not held
-back. Back-pressure on the correction stream reaches ``syn_ready`` after
-about three rounds of the patch concerned (the intake slot, the tile's
-output register and the staging slot each hold one), and no round or
-message is lost.
+back. While ``corr_ready`` is high, messages leave at one every 14 cycles.
+
+With ``corr_ready`` low and a patch's window full, the block takes five more
+rounds of that patch before ``syn_ready`` stays low. One message each waits
+at the output end, in the patch's staging slot and in the tile's output
+register, one round waits in the intake slot, and the fifth waits at the
+intake head. When another patch's message holds the output end, it takes
+four. No round or message is lost.
 
 A round that arrives for a patch whose intake slot is full waits at the
 head of the stream, which holds ``syn_ready`` low for every patch until the
@@ -144,8 +153,14 @@ slot frees.
 4 ``core_clk`` cycles. The block holds its core logic in reset for 32 more
 ``core_clk`` cycles after the release, with every tile clock running, and
 then loads the configuration from the AHB registers (section 5.3).
-``syn_ready`` and ``corr_valid`` stay low from the assertion until the
-configuration has been loaded.
+
+``syn_ready`` and ``corr_valid`` change only at rising edges of
+``core_clk``. Both fall at the second edge after the assertion, or at the
+third when the assertion falls within the setup and hold window of the
+first, and stay low until the configuration has been loaded. The logic
+behind the ports is held in reset from the fifth edge after the assertion.
+After power-up both outputs are unknown until the second edge with
+``core_rst_n`` low.
 
 A core reset alone clears the intake, the tiles, the staging slots, the
 output stream, the counters and the core copy of the configuration. Rounds
@@ -172,10 +187,11 @@ ignored, as AHB-Lite allows during reset).
 ---------------
 
 With both resets asserted together, from any state, the block comes out of
-reset as at power-up once both are released. A transfer that crosses
-between the clocks while either side is in reset is either completed after
-the reset with the data it started with, or dropped whole. The core never
-captures a configuration word that is partly old and partly new.
+reset as at power-up once both are released, and a transfer in flight
+between the clocks is dropped. With one reset alone, a transfer that
+crosses between the clocks while that side is in reset is either completed
+after the reset with the data it started with, or dropped whole. The core
+never captures a configuration word that is partly old and partly new.
 
 5 Registers
 ===========
@@ -193,7 +209,8 @@ as 0, and writes to them are ignored. ``hburst``, ``hprot`` and ``hmastlock`` ar
 ----------------
 
 The registers are listed below. Counters are 32 bits, wrap at their
-maximum, and are cleared by a core reset or by ``CLEAR``.
+maximum, and are cleared by a core reset or by ``CLEAR``. ``CLEAR`` and a
+core reset also clear ``DECODE_MAX``.
 
 .. table:: Register map
 
@@ -218,7 +235,8 @@ round it took before the flush. ``STATUS.FLUSH_BUSY`` is the same bit as
 seen by the core. ``STATUS.CONFIG_LOADED`` is 1 when the core copy of
 ``CTRL``, as last reported by the core, equals the register.
 ``STATUS.CORE_READY`` is 1 when the core is out of reset and has loaded
-its configuration, and falls within a few ``hclk`` cycles of a core reset.
+its configuration, and falls at most 4 ``hclk`` cycles after ``core_rst_n``
+is asserted (5 when a synchronizer stage resolves late).
 ``STATUS.TILE_BUSY`` bit p is 1 while tile p decodes or flushes, or
 while its commit waits in the tile or in its staging slot.
 
@@ -227,8 +245,7 @@ high and ``syn_ready`` is low. After a core reset it counts from the first
 cycle in which ``syn_ready`` was high, so the wait for the first
 configuration is never counted. A stall cycle at the port reaches the
 counter three cycles later, and the counter joins the same snapshot as the
-other counters. The register was added in release 1.3 by a functional ECO
-on the routed top level. In release 1.2 the offset is unmapped and reads 0.
+other counters. In release 1.2 the offset is unmapped and reads 0.
 
 5.3 Transfers between the clocks
 --------------------------------
@@ -244,20 +261,33 @@ in flight are merged into the next one. The word carries a flag that says
 whether ``CTRL`` was written since the last transfer, and the core takes
 ``PATCH_ENABLE`` only when the flag is set or it has no configuration, so a
 flush written after an AHB reset alone does not change the decoder's
-configuration. A flush or clear therefore reaches
-the core at most about 25 ns after its write.
+configuration.
+
+A write that comes while a transfer is in flight waits for it. The core
+therefore takes a flush or clear at most 32.5 ns after its write (10
+``hclk`` and 9 ``core_clk`` cycles, with each synchronizer taking two edges
+of its clock), or 40 ns when every synchronizer stage resolves late. The
+command reaches the head of the intake two ``core_clk`` cycles later.
 
 Status crosses back the same way as a snapshot, which the core takes in one
-cycle, so a read returns a coherent set of counters no older than about
-40 ns. The AHB copy of the snapshot is cleared by ``hresetn``, so counter
-reads return 0 for up to about 40 ns after an AHB reset alone. A read of a counter while it changes returns either the old or the
-new snapshot, never a mix.
+cycle. A read returns a coherent set of counters as they stood at most 27.5
+ns before the end of its data phase (9 ``hclk`` and 6 ``core_clk`` cycles).
+The fabric side takes a snapshot only while no configuration transfer is
+draining, which can hold each capture back by 7 ``hclk`` cycles, so while
+``CTRL`` is written back to back the bound is 62.5 ns. The AHB copy of the
+snapshot is cleared by ``hresetn``, so counter reads return 0 for up to
+about 40 ns after an AHB reset alone. A read of a counter while it changes
+returns either the old or the new snapshot, never a mix.
 
 5.4 Flush
 ---------
 
 A flush of patch p is ordered after every beat of patch p that the syndrome
-port accepted before the flush reached the core. The tile then slides in
+port accepted before the flush reached the core, and before every later
+one. Each flush keeps its own place: two flushes of p with a round of p
+between them are two flushes, one on each side of that round, and a flush
+of another patch never moves it. A flush works whether or not the patch is
+enabled. The tile then slides in
 W - 1 layers that hold no round and no events, and each slide commits as a
 normal round does, so the last W - 1 rounds of the patch leave. Rounds of
 patch p that arrive during the flush wait, and are decoded after it. The
@@ -311,9 +341,11 @@ With ``scan_mode`` = 1, every functional output is held low except
 ``scan_clk`` onto the core and fabric trees. ``scan_session`` selects
 the tiles whose clocks run in shift. The spine chains (32 and 33) shift
 in every session. Tile p's chain c is ``scan_in[4p+c]`` to
-``scan_out[4p+c]``. Test mode leaves every register undefined, so both
-resets must be applied after ``scan_mode`` falls and before the block is
-used again.
+``scan_out[4p+c]``. Test mode leaves every register undefined. To leave it,
+assert both resets while ``scan_mode`` is 1, and hold ``core_rst_n`` low for
+at least 4 ``core_clk`` cycles after ``scan_mode`` falls. ``syn_ready`` and
+``corr_valid`` then stay low from the fall of ``scan_mode`` until the
+configuration has been loaded.
 
 .. table:: Shift sessions
 

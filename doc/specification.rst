@@ -250,7 +250,12 @@ Back-pressure never runs along the spine in one cycle. The intake head
 keeps a credit per patch, taken when it sends the last beat of a round or
 a flush marker for that patch and returned by a registered pulse from the
 slot when the tile takes the offer. A beat for a patch without a credit
-waits at the head. The output end keeps enough buffering for every beat
+waits at the head. A flush command is held behind the newest beat then in
+the skid buffer or the head, and becomes pending when that beat leaves the
+head. A pending flush is sent as a marker on the beat bus, once the patch
+has a credit and no round of the patch is open, ahead of any later first
+beat of its patch. The enable bit of a round is taken once, when its first
+beat is loaded into the head. The output end keeps enough buffering for every beat
 already in the chain when ``corr_ready`` falls.
 
 4.3 Tile handshakes
@@ -259,15 +264,14 @@ already in the chain when ``corr_ready`` falls.
 A tile takes a round only when its decoder is idle and its output register
 is empty. A commit waits in the output register while the patch's staging
 slot still holds a message that is not fully sent. Back-pressure on the
-correction stream therefore reaches ``syn_ready`` after about two rounds,
-and nothing is merged or lost.
+correction stream therefore reaches ``syn_ready`` after the rounds that the
+interface gives (section 3.4), and nothing is merged or lost.
 
 4.4 Intake stall counter
 ------------------------
 
-``INTAKE_STALLS`` (interface, section 5.2) was added in release 1.3 by a
-functional ECO on the routed top level of release 1.2, and the tile did not
-change. The intake registers a stall flag, ``syn_valid`` high while its own
+``INTAKE_STALLS`` (interface, section 5.2) counts in the spine, and the
+tile has no part in it. The intake registers a stall flag, ``syn_valid`` high while its own
 ready register is low, so the flag's flop is the only new load behind the
 ``syn_valid`` port buffer and the port's budget stays as it was. The flag
 counts only once an intake bit is set, which the core reset clears and
@@ -280,10 +284,8 @@ pitch of spine in a cycle, and feeds a fourth ``qdec_event_counter`` beside
 the other counters. The count joins the core snapshot in ``qdec_reg_cdc``,
 loaded by the same ``snapshot_load``, and its AHB copy
 ``status_intake_stalls`` sits in ``qdec_ahb_regs``, where ``hresetn`` clears
-it with the other copies. The read term for offset 0x028 is ORed into each
-read data bit ahead of the port buffer. The offset read 0 in release 1.2,
-so no term of the old read path changes. The change adds 100 flops, all of
-them scan flops, and about 330 other cells.
+it with the other copies. The counter adds 100 flops, all of them scan
+flops, and about 330 other cells.
 
 .. table:: Registers of the stall counter
 
@@ -338,13 +340,23 @@ stretch the core requests its configuration, and ``syn_ready`` rises once
 it has arrived. ``hresetn`` is released in step with ``hclk``, so the AHB
 slave takes it as a synchronous reset without a synchronizer.
 
+Each stream end samples ``core_rst_n`` in a two-stage synchronizer of its
+own, with no asynchronous assertion, whose output gates ``syn_ready`` or
+``corr_valid``. Both outputs therefore fall at a ``core_clk`` edge, two or
+three edges after the assertion and before the column reset reaches the
+logic behind them (interface, section 4.1). In test mode ``core_rst_n``
+clears these synchronizers at once, so both outputs are already low when
+``scan_mode`` falls.
+
 The minimum lengths follow from the logic each reset must clear. Because
 ``core_rst_n`` asserts the synchronizer asynchronously and the stretch
 covers the fan-out pipeline (4 stages) and every tile gate's latch, 4
 cycles of ``core_clk`` are enough. The AHB side clears in one ``hclk``
 edge, and its handshake flops wait for the far side to return to idle,
 so 2 cycles of ``hclk`` are enough. Synchronizer flops have no reset,
-except the fabric side's acknowledge synchronizer, which ``hresetn`` sets.
+except the fabric side's acknowledge synchronizer, which ``hresetn`` sets,
+and the stream ends' synchronizers, which ``core_rst_n`` clears in test
+mode.
 After an AHB reset the fabric side therefore reads the acknowledge as high
 until its true level has passed both stages, and it starts a transfer only
 after the acknowledge has read low for four cycles in a row. This also keeps
@@ -576,8 +588,12 @@ block's ports.
 ---------------------------
 
 A patch takes a round every 1,200 cycles, and its decode phase must end
-within 900 cycles on the dense workload. The syndrome path adds about 8
-cycles (skid buffer, four columns of the beat bus, slot, tile input) and
-the correction path about 10 (staging, four columns of the chain, output
-queue and register), against a round of 1,200. A message for round k
-leaves after round k + 9 of its patch has been taken.
+within 900 cycles on the dense workload. For tile p in column c = p mod 4,
+the syndrome path takes 4 + c cycles, from the edge at which the port takes
+the last beat of a round to the edge at which the tile takes the round
+(skid buffer, beat bus, slot). The correction path takes 9 + c cycles, from
+the edge at which a commit enters the tile's output register to the edge at
+which the port sends the first beat of its message, with ``corr_ready``
+high and no other message waiting (staging, beat chain, output queue and
+register). A message for round k leaves after round k + 9 of its patch has
+been taken.
