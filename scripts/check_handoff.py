@@ -157,6 +157,24 @@ puts "@@ checks"
 check_setup -verbose
 puts "@@ checks end"
 
+# Synchronizer inputs that sample a bounded asynchronous input. STA lists
+# them as unconstrained endpoints, since no clock launches their data, but
+# the set_max_delay bounds every path to them.
+set bounded_names [list {bounded}]
+foreach port [get_ports -quiet $bounded_names] {{
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {{
+        set others 0
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {{
+            if {{[lsearch -exact $bounded_names [get_full_name $start]] < 0}} {{
+                incr others
+            }}
+        }}
+        if {{$others == 0}} {{
+            puts "@@ bounded_end [get_full_name $pin]"
+        }}
+    }}
+}}
+
 with_output_to_variable text {{report_parasitic_annotation -report_unannotated}}
 set missing 0
 foreach line [lrange [split $text \\n] 1 end] {{
@@ -220,6 +238,7 @@ def parse_session(job, code, text):
     lines = text.splitlines()
     section = "read"
     opened = set()
+    bounded_ends = set()
     checks = []
     for line in lines:
         if line == "@@ sdc":
@@ -251,6 +270,8 @@ def parse_session(job, code, text):
         try:
             if key == "opened":
                 opened.add(words[2])
+            elif key == "bounded_end":
+                bounded_ends.add(words[2])
             elif key == "unannotated":
                 figures["unannotated"] = int(words[2])
             elif key == "clock":
@@ -284,7 +305,7 @@ def parse_session(job, code, text):
             continue
         if kind is None:
             fail(f"{label}: unparsed check line: {line}")
-        elif "unconstrained endpoint" in kind and name in opened:
+        elif "unconstrained endpoint" in kind and (name in opened or name in bounded_ends):
             continue
         elif "missing set_input_delay" in kind and name in job["bounded"]:
             continue
@@ -362,6 +383,7 @@ def check_set(arguments, handoff, work, levels):
                     "bounded": bounded_inputs(commands),
                     "fields": {
                         "libraries": tcl_list(libraries), "netlist": netlist, "level": level,
+                        "bounded": tcl_list(sorted(bounded_inputs(commands))),
                         "spef": spef, "sdc": sdc, "gates": CLOCK_GATES, "gate_clock": GATE_CLOCK_PIN,
                         "references": " ".join(f"{clock} {{{pin}}}" for clock, pins in sorted(references.items())
                                                for pin in sorted(pins)),

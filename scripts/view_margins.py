@@ -44,12 +44,12 @@ MARGINS = {
 #   pins          added to the setup arc of an input, or to the late
 #                 clock-to-output arcs of an output
 BLOCK_MARGINS = {
-    ("func", "ss"):  {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 385.0, "scan_out[33]": 225.0}},
-    ("func", "tt"):  {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 385.0, "scan_out[33]": 225.0}},
-    ("func", "ff"):  {"setup": 3.0, "early_output": 6.0,  "pins": {"core_rst_n": 225.0, "scan_out[33]": 132.0}},
-    ("shift", "ss"): {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 335.0}},
-    ("shift", "tt"): {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 335.0}},
-    ("shift", "ff"): {"setup": 3.0, "early_output": 6.0,  "pins": {"core_rst_n": 190.0}},
+    ("func", "ss"):  {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 342.0, "scan_out[33]": 242.0}},
+    ("func", "tt"):  {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 342.0, "scan_out[33]": 242.0}},
+    ("func", "ff"):  {"setup": 3.0, "early_output": 6.0,  "pins": {"core_rst_n": 207.0, "scan_out[33]": 145.0}},
+    ("shift", "ss"): {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 350.0}},
+    ("shift", "tt"): {"setup": 3.0, "early_output": 10.0, "pins": {"core_rst_n": 350.0}},
+    ("shift", "ff"): {"setup": 3.0, "early_output": 6.0,  "pins": {"core_rst_n": 207.0}},
 }
 
 VALUES = re.compile(r'"([^"]*)"')
