@@ -48,7 +48,7 @@ side. The figures are listed below.
    Nets                 14 VDD, 14 VSS            VDD where column + row is even
    ===================  ========================  ======================================
 
-At the peak of 35.833 mW (section 7) and 0.63 V, the block draws 56.9 mA,
+At the peak of 36.052 mW (section 7) and 0.63 V, the block draws 57.2 mA,
 4.1 mA a bump of each net on average.
 
 3 Block mesh
@@ -161,8 +161,8 @@ workload's busiest round (14,083 to 14,153 ns, 83 cycles). The top is fed
 at three points on each bump's own M9 strap under its pad (section 8),
 judged over the same window, and each tile instance counts with the
 power of its decode-window run. Over the whole round (14,083 to
-14,240 ns) the top drew 35.789 mW, and over its last 87 ns 35.760 mW, so
-the decode window is the top's window too. This is the
+14,240 ns) the top drew 36.010 mW, so the decode window is the top's
+window too. This is the
 peak of the specification (section 8), with every tile decoding at once.
 The shift session clocks all eight tiles, so the top's shift run is that
 session. The results are listed below.
@@ -173,29 +173,26 @@ session. The results are listed below.
    Level   Workload                          Power      VDD drop  VSS drop  Share  Run
    ======  ================================  =========  ========  ========  =====  ======================
    Tile    Decode window of tile 0           3.838 mW   0.246%    0.265%    0.6%   ``tile_func``
-   Top     Decode window, tiles at 3.838 mW  35.833 mW  0.905%    0.892%    1.8%   ``top_func``
+   Top     Decode window, tiles at 3.838 mW  36.052 mW  0.846%    0.790%    1.8%   ``top_func``
    Tile    Shift, session 0                  1.725 mW   0.046%    0.049%    0.6%   ``tile_shift``
-   Top     Shift, session 0                  15.196 mW  0.243%    0.254%    1.8%   ``top_shift0``
+   Top     Shift, session 0                  15.259 mW  0.244%    0.254%    1.8%   ``top_shift0``
    Tile    Whole busiest round (former)      1.768 mW   0.110%    0.119%    0.6%   ``tile_round``
-   Top     Whole busiest round (former)      35.789 mW  0.895%    0.881%    1.8%   ``top_round``
+   Top     Whole busiest round (former)      36.010 mW  0.837%    0.779%    1.8%   ``top_round``
    ======  ================================  =========  ========  ========  =====  ======================
 
-The runs were made by scripts/shift_power.sh at commit 4feebd7, on the
-layouts of the clean-checkout sign-off at commit 4b1ca52, which are byte
-for byte those of runs 26 and 27. The top's decode-window run was made on
-the same layouts at commit b8191d9 with the window given to it, as the
-script runs it from commit f139fe1, and the run over the whole round is
-the script's ``top_func`` of commit 4feebd7, now named ``top_round``. The
-last two rows are the former sign-off windows. Over them, release 1.0
+The runs were made by scripts/shift_power.sh at commit 909f1dc, on the
+layouts of release 1.4, the tile of run 26 and the top of run 39, which
+the record run at that commit rebuilt byte for byte. The last two rows are
+the former sign-off windows. Over them, release 1.0
 counted every tile at 1.768 mW and the block at 19.223 mW (0.716%). Tile 0's decode window is 14 cycles
 longer than its decode phase, which was measured once with a probe that
 is not kept: 4 cycles of intake latency ahead of the load and 10 of
 output latency after the commit, with no wait in the round-robin. The
 tile idles in those cycles, so the window's average power lies below
 that of the decode phase alone, by at most a sixth (14 of 83 cycles). The two
-levels add to 1.17% at the peak, against 2.4%. The top's drop is worst
-at a clock buffer of the intake at the spine's west end (8.0, 86.1 um),
-and the tile's at a clock leaf buffer.
+levels add to 1.11% at the peak, against 2.4%. The top's drop is worst
+at a clock leaf buffer at the spine's west end (15.1, 85.6 um), and the
+tile's at a clock leaf buffer.
 
 Earlier figures are kept for history. A probe version of the workload run
 at commit 132caf8 read the tiles' phase ports inside the tile, which the

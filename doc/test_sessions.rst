@@ -21,21 +21,13 @@ netlists.
 
 The RTL implements the table of the Cumnock-QDEC interface (section 7),
 which is the one that list scheduling gives (section 3): one session of
-all eight tiles. Its figures are listed below. The shift runs are those of
-scripts/shift_power.sh at commit 4feebd7, named by their output folders
-(section 2). The functional peak is that of the run ``top_func`` over
-tile 0's decode window, made at commit b8191d9 with that window, as the
-script runs it from commit f139fe1. All are on the layouts of the
-clean-checkout sign-off at commit 4b1ca52, which are byte for byte those
-of runs 26 and 27.
-
-Release 1.3 adds 100 scan flops to the spine by ECO. The runs were
-repeated on the ECO's layout (``TOP=signoff/qdec_top_eco.toml
-scripts/shift_power.sh``), on run 37 at commit 2eabc66 and on run 38 at
-commit 40cb1dd, which gave the same figures. The spine's shift power rose
-from 1.398 to 1.431 mW and the session's from 15.196 to 15.230 mW, against
-a functional peak of 35.969 mW (42.3%), and the top's drop in the session
-stayed at 0.254%. The table of one session holds.
+all eight tiles. Its figures are listed below. They come from the runs of
+scripts/shift_power.sh at commit 909f1dc, named by their output folders
+(section 2), on the layouts of release 1.4: the tile of run 26 and the
+top of run 39, which the record run at that commit rebuilt byte for byte.
+The functional peak is that of the run ``top_func`` over tile 0's decode
+window. The spine shifts at 1.460 mW and the session at 15.259 mW, 42.3%
+of the peak of 36.052 mW.
 
 .. table:: Sessions
 
@@ -43,7 +35,7 @@ stayed at 0.254%. The table of one session holds.
    Session  Tiles     Shift power  Functional  Share    Tile drop  Top drop    Runs
                                    peak
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
-   0        0 to 7    15.196 mW    35.833 mW   42.4%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
+   0        0 to 7    15.259 mW    36.052 mW   42.3%    0.049%     0.254%      ``tile_shift``, ``top_shift0``
    1 to 7   none      \-           \-          \-       \-         \-          not run
    =======  ========  ===========  ==========  =======  =========  ==========  ===============================
 
@@ -104,8 +96,8 @@ the power of its own tile run. The measured figures are listed below.
    Tile, dense workload, decode window   3.838 mW   ``tile_func``
    Tile, shifting                        1.725 mW   ``tile_shift``
    Tile, stopped (leakage)               0.051 mW   ``tile_shift``
-   Block, dense workload, peak           35.833 mW  ``top_func``
-   Spine, shifting (own cells)           1.398 mW   ``top_shift0``
+   Block, dense workload, peak           36.052 mW  ``top_func``
+   Spine, shifting (own cells)           1.460 mW   ``top_shift0``
    ====================================  =========  ================================
 
 A decoding tile draws more than a shifting one, because every node of the
@@ -120,9 +112,9 @@ the top's power in session 0 less its eight tiles.
 In the constant additive model each block test draws a fixed power while
 it runs, and a session draws the sum of its tests. Here a session draws
 the spine's shift power, the shift power of each of its tiles, and the
-leakage of each stopped tile, which is 1.808 mW with no tile shifting and
-1.674 mW more for each tile. Under the functional peak of 35.833 mW a
-session can hold all eight tiles (15.196 mW).
+leakage of each stopped tile, which is 1.870 mW with no tile shifting and
+1.674 mW more for each tile. Under the functional peak of 36.052 mW a
+session can hold all eight tiles (15.259 mW).
 
 List scheduling takes the tests longest first, then highest power first.
 Each goes into the open session with the lowest power that still has room
@@ -139,19 +131,20 @@ peak gives the same table, so the RTL and the shift drops are unchanged:
 against 35.789 mW over the whole round (scripts/shift_sessions.py on the
 runs of commit 4feebd7), and against 35.833 mW over tile 0's decode window
 (the top's ``top_func`` at commit b8191d9, runs/power_peak.rst,
-section 5). The
-spine shifts in every session and its chains are the longest (2,433
-flops), so one session takes a third of the shift time of three.
+section 5). On the layouts of release 1.4 it gives the same table against
+36.052 mW. The spine shifts in every session and its chains are the
+longest (2,491 flops), so one session takes a third of the shift time of
+three.
 
 4 Drop per session
 ==================
 
 A tile's own drop carries only its own current, so it is the same in
 every session that shifts the tile: 0.049% (run ``tile_shift``), against
-its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.243%
+its 0.6% share. The top's drop in session 0 is 0.254% on VSS and 0.244%
 on VDD (run ``top_shift0``), against the 1.8% share, so a shifting tile
 sees at most 0.30% against the 2.4% limit. The functional peak gives
-0.905% at the top and 0.265% in the tile (runs ``top_func`` and
+0.846% at the top and 0.265% in the tile (runs ``top_func`` and
 ``tile_func``).
 
 5 Limits of the figures
@@ -172,6 +165,6 @@ The figures rest on these conditions:
   tile's figure lies below the power of the decode phase alone by at most
   a sixth. The spine's window is the same. Over the whole round, which
   holds up to about 60 cycles of output queueing of the other patches,
-  the block drew less (35.789 mW).
+  the block drew less (36.010 mW).
 * The functional inputs toggle at random during the shift window, which a
   tester would hold.

@@ -60,9 +60,14 @@ in the last column.
    36, baaa0ee, top ECO, routed, +5.5, 0, +5.2, 0, 0, "48,537 (83% with tiles)", eco_intake_stalls.rst
    37, 2eabc66, top ECO, routed, +18.2, 0, +5.2, 0, 0, "48,536 (83% with tiles)", eco_intake_stalls.rst
    38, 40cb1dd, top ECO, routed, +36.1, 0, +5.2, 0, 0, "48,536 (83% with tiles)", eco_intake_stalls.rst
+   39, 78a11fa, top, routed, +17.5, 0, +1.4, 4, 0, "48,620 (83% with tiles)", release_1_4.rst
 
 Runs 31 to 37 are the ECO stage of release 1.3 on the run 30 database,
 with every start cell in place, so their overflow is that of the
 incremental global route of the touched nets. The clean-checkout record
 run at 2eabc66 rebuilt the released top byte for byte as run 30 and the
 ECO's layout byte for byte as run 37.
+
+Run 39 is the top's own flow on the release 1.4 RTL, with the tile of run
+26. Its global route left 4 overflows, which the detailed router cleared
+with no violation (runs/release_1_4.rst).

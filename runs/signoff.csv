@@ -29,19 +29,19 @@ qdec_top,bench_peak_end_ns,14240
 qdec_top,bench_peak_start_ns,14083
 qdec_top,bench_workload_end_ns,24081
 qdec_top,bench_workload_start_ns,9220
-qdec_top,cell_area_um2,2730.99
+qdec_top,cell_area_um2,2877.86
 qdec_top,core_area_um2,7127.08
 qdec_top,die_area_um2,58478.6
-qdec_top,excepted_endpoints,432
+qdec_top,excepted_endpoints,498
 qdec_top,exceptions,16
-qdec_top,hold_slack_ns,0.005961
+qdec_top,hold_slack_ns,0.004587
 qdec_top,max_delays_ns,0.833333
 qdec_top,period_ns,0.833333
-qdec_top,power_mw,35.8333
-qdec_top,setup_slack_ns,0.047999
-qdec_top,synth_cells,11991
-qdec_top,timed_endpoints,21686
-qdec_top,wire_length_um,152868
+qdec_top,power_mw,36.0516
+qdec_top,setup_slack_ns,0.01464
+qdec_top,synth_cells,12451
+qdec_top,timed_endpoints,22147
+qdec_top,wire_length_um,154643
 qdec_top_eco,bench_decode_cycles,156
 qdec_top_eco,bench_decode_end_ns,14153
 qdec_top_eco,bench_decode_start_ns,14083
