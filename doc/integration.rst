@@ -10,7 +10,7 @@ Cumnock-QDEC integration notes
 ==============
 
 ``make handoff`` gathers the views of the routed tile and of the routed
-block after the release 1.3 ECO into build/handoff, with a manifest of their SHA-256 sums that
+block into build/handoff, with a manifest of their SHA-256 sums that
 ``sha256sum -c MANIFEST.sha256`` checks in that folder. A stage is redone
 only when the content of its inputs changes. The manifest is written only
 after the set has passed its own timing check (section 6). The files are
@@ -277,8 +277,9 @@ worst tile input pins and the 50 worst endpoints reached from a tile
 output, for setup and for hold. A tile input pin is matched with the worst
 flat path through that pin into the tile. The block's worst slacks are on
 spine paths and agree exactly, so the tile endpoints are what tests the
-views. The results on the release 1.2 set are listed below. Each difference is the view-based slack less the flat slack, so
-that a positive one is optimistic.
+views. The results on the release 1.4 set are listed below. Each
+difference is the view-based slack less the flat slack, so that a
+positive one is optimistic.
 
 .. table:: Tile views against flat timing
 
@@ -286,10 +287,10 @@ that a positive one is optimistic.
    Mode   Corner  Setup view  Setup flat  Setup largest   Setup largest    Hold view  Hold flat  Hold largest    Hold largest
                   (ps)        (ps)        optimism (ps)   pessimism (ps)   (ps)       (ps)       optimism (ps)   pessimism (ps)
    =====  ======  ==========  ==========  ==============  ===============  =========  =========  ==============  ===============
-   func   SS      45.1        45.1        0.0             20.0             25.1       25.1       0.0             10.5
-   func   FF      206.9       206.9       0.0             10.1             4.8        4.8        0.0             6.8
-   shift  SS      381.1       381.1       0.0             20.1             25.1       25.1       0.0             10.5
-   shift  FF      615.4       615.4       0.0             10.1             4.8        4.8        0.0             6.8
+   func   SS      17.6        17.6        0.0             20.0             22.7       22.7       0.0             10.5
+   func   FF      204.7       204.7       0.0             10.3             1.4        1.4        0.0             6.7
+   shift  SS      517.1       517.1       0.0             20.2             22.7       22.7       0.0             10.5
+   shift  FF      680.0       680.0       0.0             10.3             1.4        1.4        0.0             6.7
    =====  ======  ==========  ==========  ==============  ===============  =========  =========  ==============  ===============
 
 At the tile endpoints alone, the view reads at least 1.5 ps less slack than
@@ -364,10 +365,13 @@ writer takes the capture latency off the setup arc of ``core_rst_n``,
 which only a ``set_max_delay -ignore_clock_latency`` from the pin bounds,
 and in the functional mode ``scan_out[33]``, launched by ``hclk`` and
 bounded the same way, reads 223.1 ps (SS) and 129.6 ps (FF) more setup
-slack.
+slack. Both figures depend on the clock tree and on the endpoints of
+``core_rst_n``, and on the layout of release 1.4 (run 39) they read
+340.4 and 204.9 ps (func), 348.1 and 204.6 ps (shift), and 240.1 and
+143.4 ps at SS and FF.
 
 scripts/view_margins.py adds the margins below to the characterized block
-views (``--level block``, kept in build/eco/views/characterized). TT is
+views (``--level block``, kept in build/top/views/characterized). TT is
 not compared and takes the SS figures.
 
 .. table:: Margins in the block views
@@ -377,30 +381,29 @@ not compared and takes the SS figures.
    ===============================================  ===========  ===========  ===========================
    Input setup                                      +3.0 ps      +3.0 ps      +2.0 ps, +2.1 ps
    Early clock-to-output                            -10.0 ps     -6.0 ps      +8.1 ps, +4.0 ps
-   ``core_rst_n`` setup, func                       +385.0 ps    +225.0 ps    +384.2 ps, +223.4 ps
-   ``core_rst_n`` setup, shift                      +335.0 ps    +190.0 ps    +331.0 ps, +187.8 ps
-   ``scan_out[33]`` late clock-to-output, func      +225.0 ps    +132.0 ps    +223.1 ps, +129.6 ps
+   ``core_rst_n`` setup, func                       +342.0 ps    +207.0 ps    +340.4 ps, +204.9 ps
+   ``core_rst_n`` setup, shift                      +350.0 ps    +207.0 ps    +348.1 ps, +204.6 ps
+   ``scan_out[33]`` late clock-to-output, func      +242.0 ps    +145.0 ps    +240.1 ps, +143.4 ps
    ===============================================  ===========  ===========  ===========================
 
-The figures were set on the release 1.2 set and then held on the views
-written from the ECO's layouts (runs 37 and 38), where no port reads more
-slack by the view than by flat timing. The results on run 38 are listed
-below.
+The first two were set on the release 1.2 set, and the last three on the
+layout of run 39, so that each leaves 1.6 to 1.9 ps of pessimism
+(runs/release_1_4.rst, section 3). The results on run 39 are listed below.
 
-.. table:: Block views of the ECO's layout against flat timing, margined
+.. table:: Block views of run 39 against flat timing, margined
 
    =====  ======  =====  ===============  ===============  ==============================
    Mode   Corner  Check  Largest          Largest          Port of the largest
                          optimism (ps)    pessimism (ps)   pessimism
    =====  ======  =====  ===============  ===============  ==============================
-   func   SS      setup  -1.0             -24.7            ``scan_out[14]``
-   func   SS      hold   -1.3             -19.7            ``hrdata[17]``
-   func   FF      setup  -0.9             -14.9            ``scan_out[33]``
-   func   FF      hold   -0.9             -11.6            ``syn_patch[2]``
+   func   SS      setup  -1.0             -25.0            ``scan_out[14]``
+   func   SS      hold   -1.1             -26.2            ``syn_data[31]``
+   func   FF      setup  -0.9             -14.7            ``scan_out[14]``
+   func   FF      hold   -1.6             -16.6            ``syn_data[31]``
    shift  SS      setup  -1.1             -26.5            ``scan_out[14]``
-   shift  SS      hold   -1.5             -20.9            ``syn_data[34]``
-   shift  FF      setup  -1.4             -14.2            ``scan_out[14]``
-   shift  FF      hold   -0.6             -11.5            ``syn_patch[2]``
+   shift  SS      hold   -1.2             -27.2            ``syn_data[31]``
+   shift  FF      setup  -1.4             -14.3            ``scan_out[14]``
+   shift  FF      hold   -1.9             -16.5            ``syn_data[31]``
    =====  ======  =====  ===============  ===============  ==============================
 
 The margins of ``core_rst_n`` and ``scan_out[33]`` restate a bound that
@@ -443,9 +446,9 @@ tile counted at its own view's 3,922 um2, not the outline.
 The clock budgets of the Cumnock-QDEC specification (section 7) allow
 650 ps from the block's ``core_clk`` pin to any register, with 120 ps of
 skew.
-The spine's registers see ``core_clk`` 374.0 ps after its pin on average
-at SS, and ``hclk`` 183.5 ps after (``qdec_clock_arrival.csv`` of the
-release 1.2 set). Port budgets
+The spine's registers see ``core_clk`` 396.2 ps after its pin on average
+at SS, and ``hclk`` 178.1 ps after (``qdec_clock_arrival.csv`` of the
+release 1.4 set). Port budgets
 count from that mean arrival (Cumnock-QDEC interface, section 2), so the
 chip's registers on the far side of a port are expected at the same clock
 arrival. Minimum delays at every port are 0, so those registers must not
@@ -455,7 +458,7 @@ and wire.
 In the hand-off SDC files each port delay names, with ``-reference_pin``,
 the register clock pin that the sign-off constraints pick near the mean
 arrival at SS. A timing tool then takes the arrival at that pin at every
-corner, from the routed netlist and its SPEF. The pins of the release 1.2
+corner, from the routed netlist and its SPEF. The pins of the release 1.4
 set are listed below. ``qdec_clock_arrival.csv`` in each set
 gives its own.
 
@@ -465,9 +468,9 @@ gives its own.
    Level  Mode        Clock     Reference pin                                             Pin (ps)  Mean (ps)
    =====  ==========  ========  ========================================================  ========  =========
    Tile   func/shift  ``clk``   ``u_mesh_x.g_node[31].u_node.sign_u_q[0]$_DFFE_PP_/CLK``  182.0     182.0
-   Block  func        core_clk  ``u_intake.u_malformed_counter.high[0]$_DFFE_PP_/CLK``    374.0     374.0
-   Block  func        hclk      ``u_ahb_regs.flush_armed[2]$_SDFF_PP0_/CLK``              183.5     183.5
-   Block  shift       scan_clk  ``u_intake.front_last$_DFFE_PP_/CLK``                     377.3     374.6
+   Block  func        core_clk  ``u_intake.u_stall_counter.low[3]$_DFF_P_/CLK``           396.2     396.2
+   Block  func        hclk      ``u_ahb_regs.status_messages_out[26]$_SDFFE_PP0P_/CLK``   178.1     178.1
+   Block  shift       scan_clk  ``u_intake.bus_data[181]$_DFF_P_/CLK``                    397.2     392.4
    =====  ==========  ========  ========================================================  ========  =========
 
 The share of each period that the SDC gives the neighbour, as external
@@ -513,7 +516,10 @@ below.
 - A constraint warning while the SDC is read, such as a name that matches
   nothing
 - An unconstrained endpoint, or an input without delay that no
-  ``set_max_delay`` bounds (``check_setup``)
+  ``set_max_delay`` bounds (``check_setup``). The first stages of the
+  stream ends' reset synchronizers sample ``core_rst_n``, which no clock
+  launches, so ``check_setup`` lists their D pins, and an endpoint whose
+  every startpoint is such a bounded input is accepted
 - A loaded driver without parasitics, or a session that ends early
 - Worst setup or hold slack of a level, over its modes and corners, more
   than 2% of the period from runs/signoff.csv
@@ -529,9 +535,9 @@ fault must be reported.
 ``make check-handoff`` then compares the tile views with flat timing and
 runs that comparison's negative cases (section 4).
 
-The release 1.2 set passed,
-with the slacks below against the sign-off record (2% of 833.333 ps is
-16.7 ps), and the negative case reported all three faults.
+The release 1.4 set passed, with the slacks below against the sign-off
+record (2% of 833.333 ps is 16.7 ps), and the negative case reported all
+three faults.
 
 .. table:: Hand-off check against the sign-off record
 
@@ -540,29 +546,11 @@ with the slacks below against the sign-off record (2% of 833.333 ps is
    =========  =====  =============  ===========  ===========
    Tile       Setup  71.7 (SS)      81.5         -9.8
    Tile       Hold   11.5 (FF)      11.4         +0.1
-   Block      Setup  45.1 (SS)      48.0         -2.9
-   Block      Hold   4.8 (FF)       6.0          -1.1
+   Block      Setup  17.6 (SS)      14.6         +2.9
+   Block      Hold   1.4 (FF)       4.6          -3.2
    =========  =====  =============  ===========  ===========
 
 The set's SPEF is the layout flow's extraction, whereas sign-off extracts
-its own parasitics. Whether that or the timer makes the difference in
-setup was not examined on the release 1.2 set.
-
-The first release 1.3 set, from run 37, failed this check at the
-block's setup. Timed alone it read 19.0 ps against the record's 39.1 ps,
-20.2 ps apart, on the carry path of the ECO's new counter, where the
-flow's extraction reads each of 16 cells about 1 ps slower than sign-off's
-and the data arrive 17.3 ps later. Run 38 repairs the ECO's new paths to
-a 45 ps setup margin, so the block's worst path is again one of the
-released top's, and its set passes with the figures below.
-
-.. table:: Hand-off check of the release 1.3 set against the sign-off record
-
-   =========  =====  =============  ===========  ===========
-   Level      Check  Set (ps)       Record (ps)  Difference
-   =========  =====  =============  ===========  ===========
-   Tile       Setup  71.7 (SS)      81.5         -9.8
-   Tile       Hold   11.5 (FF)      11.4         +0.1
-   Block      Setup  45.3 (SS)      45.7         -0.4
-   Block      Hold   5.2 (FF)       5.6          -0.4
-   =========  =====  =============  ===========  ===========
+its own parasitics, and the two differ by a few picoseconds. The
+block's worst setup path is the functional bound of ``scan_out[33]`` in
+both, and its worst hold path a scan hop of the staging slots.
