@@ -388,11 +388,14 @@ CPU time, so the tile's list depends on the machine and its load.
   9d0a48d and the whole run at commit a7f98ce proved it equivalent and
   drew mutant 32 in its place. Both are listed.
 * Tile mutant 25 was set aside in runs 20, 25 and 26, at release 1.0 and
-  in the release 1.4 runs, where the tile catches 26 of 30. On the machine
-  of the CI runs in runs/ci_time.rst its proof needed 18.6 to 21.2 s and
-  ended in "Property proved" when run without the limit, so it survived
-  there and the tile caught 25 of 30. ``mutant-proof`` proves on the RTL
-  that it changes nothing while ``scan_en`` is low (section 5).
+  in the record and release runs of release 1.4, where the tile caught 26
+  of 30. On the machine of the CI runs in runs/ci_time.rst its proof
+  needed 18.6 to 21.2 s and ended in "Property proved" when run without
+  the limit, so it survived there and the tile caught 25 of 30, and on the
+  machine of release 1.4 it ends near the limit and survived in CI at
+  4c169f6. That item of the tile's mutant check is listed in
+  signoff/pending as a fault of the command, and ``mutant-proof`` stands
+  in for it (section 5).
 
 The top's draw leaves the hardened tile out (``[[mutants.keep]]`` in its
 sign-off configuration), since the tile level draws and judges the tile's

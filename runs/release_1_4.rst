@@ -135,7 +135,10 @@ lines below are from its output.
 The tile's mutant check set mutant 25 aside ("set aside by rule, without
 proof, and redrawn: 25 ... or scan mode") and caught 26 of 30 and 17 of
 20, and noted that nothing failed under the ``tool:`` row of
-signoff/pending, which was then removed (72fa0f5). The top's figures
+signoff/pending, which was then removed (72fa0f5). CI at 4c169f6, with
+nothing else running, then failed in the same check with mutant 25 a
+survivor (25 of 30), because the command's proof of it ends near its 15 s
+limit on this machine, and the row was restored (11d20d4). The top's figures
 against release 1.3's record (the top after the ECO) are listed below.
 
 .. table:: Sign-off of the top, release 1.3 against release 1.4
