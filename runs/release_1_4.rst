@@ -45,9 +45,9 @@ The mends were not made as an ECO on the routed top. The flush ordering
 removes the barrier counter and changes the head's decision logic, and the
 port synchronizers take a new data input and a new clear, all of which an
 ECO on the routed database would have to remove and rebuild, where the
-release 1.3 stage only added cones. The release 1.3
-patches were therefore folded into rtl/ and tb/, and the top was laid out
-anew by its own flow (run 39). The ECO's scripts and patches stay in the
+release 1.3 stage only added cones. The release 1.3 patches were
+therefore folded into rtl/ and tb/, and the top was laid out anew by its
+own flow (run 39). The ECO's scripts and patches stay in the
 tree for commit c24dd26, where they ran, and are no longer part of the
 build or CI.
 
@@ -55,8 +55,9 @@ build or CI.
 ========
 
 Run 39 is the top's own flow on the mended RTL, with the tile of run 26.
-Synthesis gave 12,459 cells, 4,987 of them registers (release 1.3's
-patched synthesis: 12,385 and 4,972). The figures below compare it with
+Synthesis gave 12,459 cells by its own report, 4,987 of them registers
+(release 1.3's patched synthesis: 12,385 and 4,972), and 12,451 by
+sign-off's count. The figures below compare it with
 the release 1.3 layout (run 38).
 
 .. table:: Release 1.3 layout against run 39
